@@ -156,7 +156,9 @@ Offset  Name              Access Reset    Description
 ======= ================= ====== ======== ================================
 
 ``WINDOW`` and ``IRQ_ENABLE`` take byte 0 of the data when ``wstrb[0]``
-is set, and are unchanged otherwise. A write to ``DROPPED`` or
+is set, and are unchanged otherwise. ``WINDOW`` stores byte 0, read as a
+number from 0 to 255, clamped to 2 to 64 (0x80 stores 64). A write to
+``IRQ_STATUS`` is answered with ``OKAY`` and changes nothing. A write to ``DROPPED`` or
 ``PARITY_ERRORS`` clears it whatever the strobes. An access to any other
 offset is answered with ``SLVERR``, a read then returns 0, and a write
 changes nothing.
@@ -178,14 +180,20 @@ the eight histograms, one read-out of 128 words for each shot end, in
 order of the shot ends.
 
 The read-out of shot ``n`` (shots are counted from 0 after a core reset)
-holds the photons of shots ``n-W+1`` to ``n`` (those that exist), cut to
-the last 1,024 of those photons. ``W`` is the value of ``WINDOW`` at the
-``clk`` edge where the beat holding the shot-end marker of shot ``n`` is
-accepted. The block keeps at most 1,024 photons. When a photon arrives
-and 1,024 photons of shots still in the window are kept, the oldest of
-them is evicted and ``DROPPED`` grows by one. Photons of shots that have
-left the window are never counted as dropped, however late their
-decrements are made.
+holds the photons of the shots still in the window, cut to the last 1,024
+of those photons. After the read-out of shot ``n``, every shot older than
+``n-W+2`` leaves the window, where ``W`` is the value of ``WINDOW`` at the
+``clk`` edge that accepted the beat holding the shot-end marker of shot
+``n``. The read-out of shot ``n+1`` therefore holds at most ``W`` shots
+(``n-W+2`` to ``n+1``). A shot that has left the window never returns, so
+after ``W`` grows the read-outs hold fewer than ``W`` shots until new shots
+fill the window.
+
+The block keeps at most 1,024 photons in the window. When a photon
+arrives and 1,024 photons of shots still in the window are kept, the
+oldest of them is evicted and ``DROPPED`` grows by one. Photons of shots
+that have left the window are never counted as dropped, however late
+their decrements are made.
 
 The reference model in ``model/`` gives every read-out word and
 ``DROPPED`` from the accepted beats, the ``WINDOW`` value at each shot end
@@ -298,5 +306,6 @@ AXI write and read of one register in one cycle  The read returns the value
                                                  from the next shot end.
 ``WINDOW`` write against a shot end              The value at the edge of
                                                  the marker's acceptance
-                                                 applies.
+                                                 decides which shots leave
+                                                 after that read-out.
 ================================================ ===========================

@@ -228,8 +228,11 @@ replay word, only when every channel it names has room in its queue,
 counting the updates already in flight to it, and when no queue would
 take more than four updates in the cycle. The replay word goes first,
 and the segment takes what is left. Per channel, a credit counter holds
-``QUEUE_DEPTH`` minus the entries in the queue and in flight; the merge
-stage returns one or two credits a cycle.
+``QUEUE_DEPTH`` minus the entries in the queue and in flight. The merge
+stage returns one or two credits a cycle from a register, and the
+allocator adds them to the counter in the same cycle in which it decides,
+because a credit that waits one more cycle costs about 0.15 events a cycle
+at any depth (rate study).
 
 The crossbar register at each channel holds up to four updates, in lane
 order.

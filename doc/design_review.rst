@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each row below is a
+fault that they showed with a failing case, the fix that the plan now
+carries, and the test or run that covers it. Rows R1 to R10 come from the
+first review, rows S1 to S3 from a second reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - With one increment and one decrement taken per channel per cycle,
+       a four-photon beat on random channels takes 1.65 cycles, so the
+       block is capped near 2.4 events per cycle whatever the queue depth.
+     - High
+     - Each channel queue takes up to four updates a cycle from any of the
+       eight request lanes. The allocator grants a whole beat segment or
+       replay word against credits that count updates in flight.
+     - Rate study in the run records; bench run ``workload``
+       (``FIGURE events_per_kcycle``).
+   * - R2
+     - With ``ro_ready`` acting through a register, word 5 is lost or
+       taken twice when ``ro_ready`` falls. AXI ``bready`` and ``rready``
+       repeat responses the same way.
+     - High
+     - A ready input steers its output register directly. Its registered
+       copy only throttles the sweep, and a skid buffer takes the words
+       already read.
+     - Bench run ``random`` (``ro_ready``, ``rready`` and ``bready``
+       random, every word once and in order).
+   * - R3
+     - At W = 2, shots of 512 events back to back take 128 cycles of
+       updates and 128 of read-out, so the long-run rate is at most two
+       events per cycle.
+     - High as found
+     - No change. A shot lasts at least 1,060 cycles at 1 MHz and holds at
+       most 512 events at W = 2, so the laser sets the long-run rate. The
+       sustained rate is defined over the cycles in which a shot's events
+       are offered.
+     - Bench run ``workload`` (in-shot and long-run rate).
+   * - R4
+     - 40 evictions in 10 core cycles, held as a level into ``cfg_clk``,
+       count as 1 to 6. A read-out cycle can bring 64 bad bytes.
+     - Medium
+     - Both counts are kept and saturated in the core domain and read by
+       the AXI slave over the timed synchronous path.
+     - Bench runs ``ring_full`` and ``parity``.
+   * - R5
+     - The read sampled at the edge of a write to the same word returns
+       undefined data, which the parity check counts and which reaches
+       ``irq`` as X.
+     - Medium
+     - That read is suppressed and its data forwarded. Parity is checked
+       only on data that is used and on read-out reads.
+     - Bench run ``one_channel`` (parity count 0), macro model returning X.
+   * - R6
+     - A beat accepted at edge t gets no FIFO clock because the enable for
+       t was loaded at t-1. Keeping the gate open while ``ev_ready`` is
+       high keeps 520 flops clocked at idle.
+     - High
+     - An ungated port register is the acceptance register. The gated
+       FIFO behind it fills only while the allocator stalls.
+     - Bench run ``idle_gap``; idle power figure.
+   * - R7
+     - A full ring that drops new photons freezes the window for 60 shots
+       at W = 64.
+     - Medium
+     - The oldest photon still in the window is evicted and counted, so
+       each read-out covers the last W shots cut to the last 1,024 photons.
+     - Bench run ``ring_full``.
+   * - R8
+     - A registered ready stays high for one cycle after a reset starts,
+       so a beat or AXI write completes into a clearing block.
+     - Medium
+     - Each handshake output is ANDed after its register with the
+       synchronized reset, so it falls at the edge at which the logic
+       enters reset.
+     - Bench runs ``core_reset``, ``cfg_reset`` and ``both_resets``.
+   * - R9
+     - M5 and M7 run north in this kit, so over a macro row only M6 runs
+       east for the read-out bus.
+     - Medium
+     - The read-out bits and the crossbar broadcast run east on M4 and M6
+       in the middle band, with short drops on M5 and M7.
+     - Global-route congestion map of the first routed run.
+   * - R10
+     - A west column of four ring macros needs 112 um of the 123 um core
+       height and leaves 3.5 um halos.
+     - Medium
+     - The ring macros stand as two facing pairs at the west end of the
+       middle band.
+     - Floorplan check in CI (keep-outs, orientation, pin sides).
+   * - S1
+     - ``cfg_rst_n`` falls near a ``cfg_clk`` edge. The asynchronously
+       cleared synchronizer output changes the window register inside its
+       setup window, so the core can see W = 0 for two cycles. ``rst_n``
+       drops ``ev_ready`` and ``ro_valid`` at any point in the
+       neighbour's cycle.
+     - High
+     - Both edges of each reset pass through its two-flop synchronizer,
+       and only its output reaches the flops and the handshake gating.
+       The minimum reset length includes the two synchronizer edges.
+     - Bench runs ``cfg_reset`` (every phase of ``cfg_rst_n``) and
+       ``core_reset``.
+   * - S2
+     - The FIFO clock enable, registered from the port register's valid
+       bit, comes one edge late, so the first beat stored while the
+       allocator stalls is lost. With the source paused the clock stops
+       with beats queued, and it is off during reset.
+     - High
+     - The enable is loaded from ``ev_valid`` at the same edge as the port
+       register, ORed with the FIFO occupancy, and every root gate is
+       held open while its reset is low.
+     - Bench run ``review`` (two beats back to back into an empty, gated
+       FIFO during a read-out stall, then a paused source).
+   * - S3
+     - At W = 2 with a full ring, the replay of a departing shot races the
+       next shot's first beat, and photons that leave the window anyway
+       are counted as dropped.
+     - Medium
+     - Only photons of shots still in the window are counted. New photons
+       wait for entries that the replay frees.
+     - Bench run ``review`` (``DROPPED`` stays 0); reference model test.
