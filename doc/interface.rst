@@ -180,14 +180,13 @@ the eight histograms, one read-out of 128 words for each shot end, in
 order of the shot ends.
 
 The read-out of shot ``n`` (shots are counted from 0 after a core reset)
-holds the photons of the shots still in the window, cut to the last 1,024
-of those photons. After the read-out of shot ``n``, every shot older than
-``n-W+2`` leaves the window, where ``W`` is the value of ``WINDOW`` at the
-``clk`` edge that accepted the beat holding the shot-end marker of shot
-``n``. The read-out of shot ``n+1`` therefore holds at most ``W`` shots
-(``n-W+2`` to ``n+1``). A shot that has left the window never returns, so
-after ``W`` grows the read-outs hold fewer than ``W`` shots until new shots
-fill the window.
+holds the photons of shots ``n-W+1`` to ``n`` that are still in the
+window, cut to the last 1,024 of those photons. ``W`` is the value of
+``WINDOW`` at the ``clk`` edge that accepted the beat holding the
+shot-end marker of shot ``n``. After that read-out, shot ``n-W+1`` leaves
+the window too, so that the next read-out can again hold ``W`` shots. A
+shot that has left the window never returns, so after ``W`` grows the
+read-outs hold fewer than ``W`` shots until new shots fill the window.
 
 The block keeps at most 1,024 photons in the window. When a photon
 arrives and 1,024 photons of shots still in the window are kept, the
@@ -306,6 +305,5 @@ AXI write and read of one register in one cycle  The read returns the value
                                                  from the next shot end.
 ``WINDOW`` write against a shot end              The value at the edge of
                                                  the marker's acceptance
-                                                 decides which shots leave
-                                                 after that read-out.
+                                                 applies to that shot end.
 ================================================ ===========================

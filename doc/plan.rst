@@ -212,11 +212,16 @@ count depends only on the photons and the window at each shot end, so
 the reference model predicts it exactly.
 
 The shot table keeps the ``head`` value at the start of each shot still
-in the window and of the current one (65 entries). After the read-out of
-shot ``n`` with window ``W``, every shot older than ``n-W+2`` leaves the
-window: ``live`` becomes the later of its current value and the start of
-shot ``n-W+2``. The replay then issues every entry from ``tail`` to
-``live`` as a decrement, one ring word a cycle.
+in the window and of the current one (65 entries). A shot end of shot
+``n`` accepted with window ``W`` moves ``live`` twice: to the later of
+itself and the start of shot ``n-W+1`` before the barrier (so a smaller
+window is replayed before the sweep), and to the later of itself and the
+start of shot ``n-W+2`` after the sweep. "Later" is measured as the
+distance ahead of ``live``. Whenever ``live`` moves, every shot-table
+entry that it passes is set to the new ``live``, because a start that
+falls 1,024 or more entries behind would otherwise compare as ahead. The
+replay then issues every entry from ``tail`` to ``live`` as a decrement,
+one ring word a cycle.
 
 Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~

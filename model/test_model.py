@@ -110,7 +110,7 @@ def test_window_two_slides():
     assert model.dropped == 0
 
 
-def test_window_write_applies_from_next_shot_end():
+def test_window_write_applies_at_next_shot_end():
     model = HistogramModel()
     model.write_window(4)
     seen = []
@@ -124,9 +124,9 @@ def test_window_write_applies_from_next_shot_end():
         seen.append([bin for bin in range(16) if counts[bin]])
         assert readout.window == model.window
 
-    # Read-out 4 still holds the four shots left by the rule of shot end 3
+    # Read-out 4 already holds only the last two shots
     assert seen[3] == [0, 1, 2, 3]
-    assert seen[4] == [1, 2, 3, 4]
+    assert seen[4] == [3, 4]
     assert seen[5] == [4, 5]
 
     # Departed shots never return after the window grows
@@ -395,6 +395,7 @@ def photon_list_run(stream):
                     dropped += 1
                 kept.append((shot, (value >> 10) & 7, value & 0x3FF))
             if value & 0x4000:
+                kept = [entry for entry in kept if entry[0] >= shot - window + 1]
                 histograms.append(histogram([(channel, bin) for _, channel, bin in kept]))
                 kept = [entry for entry in kept if entry[0] >= shot - window + 2]
                 shot += 1

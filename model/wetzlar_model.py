@@ -97,13 +97,12 @@ class Readout:
 class HistogramModel:
     """Functional model of wetzlar_hist, one call per accepted beat.
 
-    Window rule.  After the read-out of shot n taken with window W, every
-    shot older than n-W+2 leaves the window and its photons are decremented
-    at once.  The read-out of shot n therefore holds shots n-W+1 to n when
-    WINDOW was the same at the shot ends of n-1 and n.  When WINDOW changes,
-    the value sampled with a shot end decides which shots depart after that
-    shot's read-out, so it is first seen in the next read-out, and a shot
-    that has departed never returns.
+    Window rule.  The read-out of shot n, whose shot end was accepted with
+    window W, holds the shots from n-W+1 to n that are still in the window.
+    Shots older than n-W+1 leave before the sweep, and shot n-W+1 leaves
+    after it, so with an unchanged window the next read-out again holds W
+    shots.  A shot that has left never returns, so after WINDOW grows the
+    read-outs hold fewer than W shots until new shots fill the window.
 
     Eviction.  At most 1,024 photons of shots in the window are kept.  A
     photon that arrives while 1,024 are kept evicts the oldest kept photon,
@@ -241,19 +240,23 @@ class HistogramModel:
         self._update(channel, bin, 1)
 
     def _end_shot(self, window):
+        # Drop shots outside this shot end's window before the sweep
+        self._depart(self.shot - window + 1)
         readout = self._read_out(window)
 
-        # Apply the window rule after the sweep
-        first_kept = self.shot - window + 2
+        # Keep the last window-1 shots for the next read-out
+        self._depart(self.shot - window + 2)
+
+        self.shot += 1
+        self._shot_start.append(self._head)
+        return readout
+
+    def _depart(self, first_kept):
         while self._first_shot < first_kept:
             self._shot_start.popleft()
             self._first_shot += 1
         self._live = max(self._live, self._shot_start[0])
         self._replay()
-
-        self.shot += 1
-        self._shot_start.append(self._head)
-        return readout
 
     def _replay(self):
         while self._tail < self._live:
