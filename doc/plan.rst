@@ -53,16 +53,19 @@ edge where that logic is cleared.
 
 The minimum low time of a reset follows from what it must clear:
 
-* the synchronizer takes two edges to pass the falling edge, so a pulse
+* the synchronizer takes two edges to pass the falling edge, and a pulse
   must cover one edge with margin for a metastable first stage (two
   cycles);
-* one edge with the synchronized reset low clears every flop, because
-  every root clock gate is held open while the reset is low (one cycle).
+* a root clock gate that was closed opens only after its enable register
+  has seen the reset at one edge, and the flops behind it clear at the
+  next (two cycles in the core domain, one in the configuration domain,
+  which has no gated subtree).
 
-This gives three cycles of the reset's own clock. The core then clears
-both histogram macros of every channel in 64 cycles before ``ev_ready``
-rises, because the macros have no reset. The ring needs no clear, since
-its pointers define which entries hold photons.
+This gives four ``clk`` cycles for ``rst_n`` and three ``cfg_clk`` cycles
+for ``cfg_rst_n``. The core then clears both histogram macros of every
+channel in 64 cycles before ``ev_ready`` rises, because the macros have no
+reset. The ring needs no clear, since its pointers define which entries
+hold photons.
 
 Data flow and pipeline
 ----------------------
