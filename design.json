@@ -6,6 +6,14 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/hist_sram_64x64.sv",
+    "rtl/channel_crossbar.sv",
+    "rtl/channel_queue.sv",
+    "rtl/channel_merge.sv",
+    "rtl/channel_update.sv",
+    "rtl/hist_channel.sv",
+    "rtl/readout.sv",
+    "rtl/event_counters.sv",
+    "rtl/axi_regs.sv",
     "rtl/wetzlar_hist.sv"
   ],
   "inc": [],
@@ -22,7 +30,20 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=smoke"]
+    "plusargs": [
+      "+test=smoke",
+      "+test=random +seed=11",
+      "+test=latency",
+      "+test=workload",
+      "+test=one_channel",
+      "+test=ring_full +seed=12",
+      "+test=parity +seed=13",
+      "+test=idle_gap",
+      "+test=core_reset +seed=14 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=cfg_reset +seed=15",
+      "+test=both_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=review +seed=17"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/wetzlar_model.py",

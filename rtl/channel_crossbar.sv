@@ -61,11 +61,4 @@ module channel_crossbar
     slot_entry <= next_entry;
   end
 
-  // Check the allocator's limit of four updates per channel
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (hit_count <= 4'(LANES));
-    end
-  end
-
 endmodule

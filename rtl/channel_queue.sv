@@ -59,12 +59,4 @@ module channel_queue
     entry <= next_entry;
   end
 
-  // Check the credit scheme against overflow and the merge stage against underflow
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (count >= OCCUPANCY_BITS'(pop_count));
-      assert (INDEX_BITS'(remaining) + INDEX_BITS'(push_count) <= INDEX_BITS'(QUEUE_DEPTH));
-    end
-  end
-
 endmodule

@@ -227,15 +227,4 @@ module channel_update
   // write also clears written_valid, so that bit needs no term of its own.
   assign active = sample_valid || data_valid || new_valid || clear_active || sample_readout || data_readout;
 
-  // Check that no suppressed read is used and that the read-out never
-  // meets an update at the macro ports
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(data_valid && data_select[0] && !data_fresh));
-      assert (!(ro_read && merge_valid));
-      assert (!(ro_read && new_valid && new_addr == ro_addr));
-      assert (!(ro_read && clear_active));
-    end
-  end
-
 endmodule

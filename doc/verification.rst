@@ -1,0 +1,275 @@
+Wetzlar-HIST verification
+=========================
+
+The testbench ``wetzlar_hist_tb`` drives ``wetzlar_hist`` at its ports and
+checks every read-out word, register read and handshake against results
+computed beforehand with the reference model. It never looks inside the
+design. Only the register file model, which the design instantiates as
+``fakeregfile_64x64``, reports its writes and takes bit flips, through
+the package ``sram_log_pkg``.
+
+Testbench
+---------
+
+Both clocks are built from one time base in ps: ``clk`` has the period
+given by ``+period_ns``, and ``cfg_clk`` has twice that period, with its
+rising edges on every other rising edge of ``clk``. The bench drives the
+ports either from clocked processes, like a register, or a quarter cycle
+after an edge, so that no flop of the design sees an input change at the
+edge it samples.
+
+The bench reads one case file, ``tests/cases/TEST.txt`` for ``+test=TEST``,
+and carries out its commands in order:
+
+* beats go to the event source, which offers them on ``ev_valid`` with
+  random idle cycles where the case asks for them, and holds each beat
+  until it is taken;
+* each expected read-out is queued as the list of its nonzero bytes, and
+  the read-out sink compares every word it takes with it, together with
+  ``ro_last`` and the stability of the bus while ``ro_ready`` is low;
+* ``WINDOW`` writes wait until the source has no beat left, so that the
+  model knows which shot end uses which window;
+* register reads, writes, counter checks, bit flips and resets run from
+  the command stream, with random ``rready``, ``bready`` and gaps before
+  a request where the case asks for them.
+
+Counter reads (``DROPPED``, ``PARITY_ERRORS``, ``IRQ_STATUS`` and the
+``irq`` pin) come after a drain, in which the source empties, every
+expected read-out arrives and the block stays quiet for a number of
+cycles. The values do not depend on timing then, so the model predicts
+them exactly.
+
+Timing randomness comes only from ``$urandom`` with the seed of ``+seed``.
+The expected results do not depend on it. A watchdog fails the run at the
+cycle limit of its case file, or after 20,000 cycles without progress.
+The last line of a run is ``BENCH PASS`` or ``BENCH FAIL``, and each fault
+is printed as a line that begins with ``ERROR``.
+
+Resets
+~~~~~~
+
+A reset falls at a random point inside a ``clk`` cycle, or at a given
+eighth of the ``cfg_clk`` period, and stays low for a given number of
+cycles of its own clock (3 is the minimum of the interface). From the
+instant, the bench works out the edges at which the block must enter and
+leave reset and checks the outputs there:
+
+* ``ev_ready`` and ``ro_valid`` are low from the second ``clk`` edge after
+  ``rst_n`` falls until 64 cycles after it is released inside, while the
+  source keeps offering a beat that must not be taken;
+* the AXI ready and valid outputs are low from the second ``cfg_clk`` edge
+  after ``cfg_rst_n`` falls until one edge after it is released inside,
+  while a request is held, and a transfer taken before the reset gets no
+  response after it;
+* reads taken across a reset return the value before it or the reset
+  value, as the edge at which they were taken requires, and reads issued
+  from the first cycle after the release return the reset values.
+
+A ``cfg_rst_n`` pulse in the middle of traffic changes ``W`` to 64 at a
+point that depends on timing. The case file then lists the read-outs for
+every shot end at which the switch can happen, and the bench checks that
+one switch point explains all read-outs and that the timing of the reset
+allows it. A shot end taken at or before the edge at which the
+configuration enters reset (the second ``cfg_clk`` edge after the fall)
+must use the old ``W``, and one taken more than a ``cfg_clk`` cycle after
+that edge must use 64. In between, either value is accepted, because the
+interface does not say whether ``WINDOW`` is forced to 64 as the reset
+enters or reset at the next edge. A value of ``W`` that is neither the
+old one nor 64, or that changes back, matches no alternative.
+
+Register file model
+~~~~~~~~~~~~~~~~~~~
+
+``tb/models/fakeregfile_64x64.sv`` has the pins of the kit macro. A read
+is registered at ``rclk`` while ``ren_in`` is high and holds otherwise. A
+write stores ``wdata_in`` under ``wmask_in`` at ``wclk``. A read of the
+address written at the same edge returns undefined data, and so does a
+word that was never written. Verilator has no X, so undefined data is
+the pattern ``0x8301`` in every 16 bits, which has bad parity both as
+histogram bytes and as ring entries.
+
+Each instance registers its hierarchical name with ``sram_log_pkg``, which
+derives the channel and bank (``g_chan[c]`` and ``u_bank0``/``u_bank1``) or
+the ring bank (``u_ring_mem0`` to ``u_ring_mem3``) from it. While the bench
+enables the log, every write is recorded with its time, address, old and
+new data, which gives the edge at which a bin changed. A flip request
+names an instance pattern, an address and a bit, and the bench checks
+that exactly one instance took it.
+
+Case files
+----------
+
+``tests/gen_cases.py`` writes every case file in ``tests/cases`` from the
+reference model. Run it again after a change to the model or to a case,
+and commit its output with it:
+
+.. code-block:: sh
+
+   python3 tests/gen_cases.py            # every case
+   python3 tests/gen_cases.py parity     # one case
+
+Each file starts with a line that says it is generated. The commands are
+listed below.
+
+================================== ==============================================
+Command                            Meaning
+================================== ==============================================
+``B data``                         Offer a beat (64-bit hex)
+``G n``, ``GR low high``           Source idle for n cycles, or a random number
+``P period``                       Source waits for its next mark on a grid of
+                                   this period, or goes on when late
+``RO variants ...``                Expected read-out: per variant a mask of
+                                   window alternatives, a count and the nonzero
+                                   bytes as ``(word * 64 + byte) << 8 | value``
+``WIN value``                      Write ``WINDOW`` with the source paused
+``AW``, ``AR``, ``AWR``            Register write, read, or both in one cycle
+``D quiet``                        Drain, then stay quiet for some cycles
+``CNT dropped parity irq``         Check the counters, ``IRQ_STATUS`` and ``irq``
+``CRANGE low high``                Check ``DROPPED`` after a clear in traffic
+``FH c word bit``, ``FR e bit``    Flip a histogram or ring bit
+``RST kind length mode arg``       Core, configuration or both resets
+``ALT n`` ... ``ALTEND``           Region with n window alternatives
+``KNOB name percent``              Source gaps, ``ro_ready``, AXI ready and gaps
+``RB``, ``RE``, ``T``, ``TS``      Rate measurement and time stamps
+================================== ==============================================
+
+Running the bench
+-----------------
+
+Build the bench with the design files of ``design.json``, the register
+file model and functional models of the three kit cells in the clock
+gate and clock mux. Sign-off supplies the cell models and takes the
+register file model from its macro entry.
+
+.. code-block:: sh
+
+   verilator --binary --timing -Wno-fatal --top-module wetzlar_hist_tb \
+     $(design files) tb/models/sram_log_pkg.sv \
+     tb/models/fakeregfile_64x64.sv tb/wetzlar_hist_tb.sv CELL_MODELS
+   obj_dir/Vwetzlar_hist_tb +test=smoke +period_ns=0.943
+
+Runs
+----
+
+All runs are listed in ``design.json``. Every run checks all read-outs
+word for word, the handshake rules and the register values it reads,
+and fails on any ``ERROR``. The two runs that start from a random state
+pass ``+verilator+rand+reset+2`` with a fixed ``+verilator+seed``, so that
+a failure can be repeated.
+
+=============== ============================================ ============================
+Run             What it checks                               Pass criterion
+=============== ============================================ ============================
+``smoke``       Reset values, address decoding and           Every read and read-out as
+                ``SLVERR``, ``WINDOW`` clamping and strobes, predicted
+                write and read of one register in one
+                cycle, shot ends in every lane, empty lanes
+                and the reserved bit, small windows
+``random``      Long random traffic with shot ends, window   Every read-out, read and
+                changes, clamped values, register accesses   count as predicted, bus
+                beside the traffic, ``ro_ready``,            stable while stalled
+                ``rready`` and ``bready`` random, counter
+                clears and ``irq``
+``latency``     Photons and shot ends from an idle block     Figures printed: update
+                with ``ro_ready`` high: update latency at    and read-out latency, and
+                the macro write log, read-out latency to     their maxima, which sign-off
+                word 0                                       holds to 9 and 13 cycles
+``workload``    Full beats every cycle on random channels,   Figures printed: in-shot
+                W = 2 with shots of 689 beats (2,756         rate (lowest steady shot),
+                photons) started every 1,060 cycles, so the  long-run rate, power
+                window is full and every photon evicts one;  windows; exact read-outs
+                then an idle period                          and ``DROPPED``
+``one_channel`` One channel alone with random bins, with     At least 1,000 updates per
+                every update on one word, on one bin and on  1,000 cycles, parity count
+                two words back to back                       0
+``ring_full``   Ring full at W = 64, a shot larger than the  Exact ``DROPPED``,
+                ring, window shrink and growth while full,   ``IRQ_STATUS`` and ``irq``;
+                clears, reads that meet a write of their     after the clear in traffic,
+                register, a clear while photons are evicted  ``DROPPED`` between the
+                                                             evictions after it and all
+                                                             evictions
+``parity``      Bits flipped in histogram counts and parity  Exact ``PARITY_ERRORS`` and
+                bits and in ring entries of departing shots, ``irq``
+                then read-outs and updates of those words
+``idle_gap``    First beat after long idle periods, beats    Every photon counted once
+                at growing spacing, bursts against a
+                stalled read-out
+``core_reset``  ``rst_n`` alone in mid-traffic, at 3 cycles  No beat taken in reset, no
+                and longer, from idle with counts, in each   ``ro_valid``, counts read 0,
+                cycle of an AXI read and write; random start histograms cleared, no
+                state                                        assertion fails
+``cfg_reset``   ``cfg_rst_n`` at every eighth of the         One window switch to 64
+                ``cfg_clk`` period while shot ends flow      explains the read-outs,
+                with W = 3, in mid-traffic, in each cycle of AXI quiet in reset,
+                an AXI read and write, and with counts and   counts unchanged
+                clears pending
+``both_resets`` Both resets together in mid-traffic, at the  As ``core_reset`` and
+                minimum length, from idle and in each AXI    ``cfg_reset``
+                cycle; random start state
+``review``      Two beats back to back into the empty, gated Every photon counted once,
+                FIFO during a read-out stall, a source that  ``DROPPED`` stays 0
+                pauses with beats queued; W = 2 with
+                512-photon shots, the next shot waiting for
+                the replay
+=============== ============================================ ============================
+
+Figures
+~~~~~~~
+
+The runs print ``FIGURE name value`` lines, which sign-off reads as
+``bench_name``.
+
+====================================== ========= ================================
+Figure                                 Run       Meaning
+====================================== ========= ================================
+``update_latency_cycles``              latency   Photon accepted to its write
+``max_update_latency_cycles``          latency   Same value
+``readout_latency_cycles``             latency   Shot end accepted to word 0
+``max_readout_latency_cycles``         latency   Same value
+``events_per_kcycle``                  workload  In-shot rate, lowest steady shot
+``events_per_kcycle_mean``             workload  In-shot rate, mean
+``long_run_events_per_kcycle``         workload  Over whole 1,060-cycle periods
+``load_start_ns``, ``load_end_ns``     workload  Last full-load shot and read-out
+``idle_start_ns``, ``idle_end_ns``     workload  1,000 idle cycles
+``one_channel_updates_per_kcycle``     one_ch.   One channel, random bins
+``one_word_updates_per_kcycle``        one_ch.   One channel, one word
+``cycles``                             every run Cycles simulated
+====================================== ========= ================================
+
+Sign-off also records the smallest and largest value of every figure over
+the runs as ``bench_min_NAME`` and ``bench_max_NAME``. For that reason both
+latency names carry the largest of the uncontended samples, so that
+``bench_max_update_latency_cycles`` is the same whichever name it comes
+from.
+
+The update latency is counted from the edge that accepts the beat to the
+macro write edge at which the bin's count changes, from the write log. The
+read-out latency is counted from the edge that accepts the shot end to the
+edge at which word 0 is taken. Each sample starts from an idle block: no
+update, replay or read-out in flight and ``ro_ready`` high.
+
+The in-shot rate is the number of photons of a shot divided by the cycles
+from the first cycle in which the shot can be granted to the grant of its
+last beat. The shot can be granted from the later of its first offer and
+the end of the read-out ahead of it. The grant of the last beat cannot be
+seen at the ports, so the bench takes the edge 11 cycles before word 0 of
+the shot's read-out, which is that grant when no update is left queued
+(acceptance at edge 0, allocation at edge 1, word 0 at edge 12) and later
+otherwise. The figure can therefore only come out lower than the
+allocator's own count. The first two shots have no departing shot and are
+left out, and ``events_per_kcycle`` is the lowest of the others. The
+long-run rate counts every photon from the third shot on over whole
+1,060-cycle periods, so it equals the offered 2,756 photons a period while
+every shot fits its period and falls when shots run late.
+
+Not covered
+~~~~~~~~~~~
+
+* Saturation of ``DROPPED`` and ``PARITY_ERRORS`` at 2^32-1, which needs
+  more events than a run can afford.
+* A clear of ``PARITY_ERRORS`` while parity errors are found, and exact
+  counts when a clear meets an event (only the bounds above are checked).
+* Bit flips while updates or a replay are in flight. The reference model
+  defines flips only for an idle block.
+* Scan shift and capture. The bench holds ``test_mode``, ``scan_en`` and
+  ``scan_in`` at 0.
