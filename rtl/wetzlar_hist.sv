@@ -3,8 +3,8 @@
 module wetzlar_hist
   import wetzlar_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 8,
-  parameter int SCAN_CHAINS = 20
+  parameter int QUEUE_DEPTH = 10,
+  parameter int SCAN_CHAINS = 21
 ) (
   input  logic                   clk,
   input  logic                   cfg_clk,
