@@ -14,20 +14,52 @@
     "rtl/readout.sv",
     "rtl/event_counters.sv",
     "rtl/axi_regs.sv",
+    "rtl/segment_decode.sv",
+    "rtl/event_fifo.sv",
+    "rtl/event_input.sv",
+    "rtl/allocator.sv",
+    "rtl/ring_writer.sv",
+    "rtl/ring_replay.sv",
+    "rtl/shot_table.sv",
+    "rtl/event_ring.sv",
+    "rtl/hist_control.sv",
+    "rtl/event_frontend.sv",
     "rtl/wetzlar_hist.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "cfg_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wetzlar_hist_tb",
-    "files": ["tb/wetzlar_hist_tb.sv"],
+    "files": [
+      "tb/wetzlar_hist_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -47,9 +79,22 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/wetzlar_model.py",
-  "macros": ["fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/sdc/func.sdc"]},
-  "goal": {"figure": "bench_events_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/sdc/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -215,7 +215,7 @@ count depends only on the photons and the window at each shot end, so
 the reference model predicts it exactly.
 
 The shot table keeps the ``head`` value at the start of each shot still
-in the window and of the current one (65 entries). A shot end of shot
+in the window and of the current one (64 entries, because the table shifts in the cycle after the marker is granted). A shot end of shot
 ``n`` accepted with window ``W`` moves ``live`` twice: to the later of
 itself and the start of shot ``n-W+1`` before the barrier (so a smaller
 window is replayed before the sweep), and to the later of itself and the
@@ -297,3 +297,143 @@ enable registers are left ungated.
 LVT is the main flavour, and SLVT is allowed on at most 25% of the
 cells. Every flop but the reset synchronizers is a scan flop. The chains
 are stitched by placement, at most 500 flops each.
+
+Floorplan
+---------
+
+The block is a rectangle 1.5 times as wide from west to east as it is
+tall. At the floorplan, the standard cells of the scan netlist and the
+twenty macros take 52% of the core. The floorplan is computed from the
+netlist each time it is built (``make floorplan``), so the figures below
+move with the RTL. They are those of the netlist of 61,983 cells.
+
+Die size
+~~~~~~~~
+
+=============================== ===================================
+Quantity                        Value
+=============================== ===================================
+Standard cells (scan netlist)   8,114 um2 (8,797 scan flops)
+Macros                          20 x 8.36 x 28.0 = 4,681.6 um2
+Core area needed                (8,114 + 4,682) / 0.52 = 24,607 um2
+Core margin                     2.16 um on each side
+Die                             197.64 x 131.76 um
+Core                            193.32 x 127.44 um, 472 rows
+Utilization at the floorplan    51.9%
+=============================== ===================================
+
+The die height ``h`` solves ``(1.5 h - 2m)(h - 2m) = A`` for the core
+margin ``m`` and the core area ``A``. It is then rounded to a pair of
+rows (0.54 um) and the width to a site (0.054 um). The margin is a
+multiple of 2.16 um, the least common multiple of the row height and
+the M4 track pitch, so that rows and tracks keep one origin.
+
+Macro rows
+~~~~~~~~~~
+
+The histogram macros stand in two rows against the north and south edges
+of the core, channels 0 to 3 in the north row and 4 to 7 in the south
+row, each from west to east. Each row is cut into four channel slots of
+a quarter of the core width (48.33 um). Bank 0 is placed mirrored (MY)
+at the west end of its slot, so its pins face east, and bank 1 unmirrored
+(R0) at the east end, with its pins facing west. The channel pipeline
+sits in the 31.5 um between the two pin edges, next to both banks'
+pins. Neighbouring channels stand back to back, and the outer banks
+touch the west and east edges of the core. No row beside a macro is then
+left narrower than the 14 um that a tap needs.
+
+The middle band between the rows is 71.4 um tall. The four ring macros
+stand in it as two facing pairs side by side (ring 0 MY with ring 1 R0,
+ring 2 MY with ring 3 R0), centred on the mid height of the band and so
+on the event pins. Their pin gaps are as wide as the channels', and the
+backs of rings 1 and 2 touch. A strip of 16.4 um along the west edge,
+14 um of rows and the halo, is left in front of ring 0 for the input port
+register and the FIFO, beside the event pins. The band keeps 21.7 um of
+rows above and below the ring pairs for the allocator and the crossbar
+wires, and its east part for the read-out collector. A stack of the two
+pairs at the west end would need two macros of 28 um, a gap for the
+event pins and two channels to the histogram rows, over 80 um, so it
+does not fit the band.
+
+Every macro is placed FIRM, with its origin on a 2.16 um grid in y and a
+0.432 um grid in x. Its rows then line up, every pin lies on an M4 track,
+and the origin is on a site and on an M5 track.
+
+Halos
+~~~~~
+
+Every macro has a halo of 2 um on each side, and the rows under the
+halos are removed. No cell or tap comes within 2 um of a macro, which
+leaves the M4 fan-out of its 208 pins free. The hold buffers that the
+macro inputs need (about five an input) are placed just outside the halo,
+in the channel gap.
+
+Pins
+~~~~
+
+The pins stand on every second track of their layer (0.096 um apart).
+The placement is written with each pin's edge, layer and position to
+``build/place/pin_order.txt`` for the next level.
+
+======= ====== ================================= ==================================
+Edge    Layer  Ports                             Order
+======= ====== ================================= ==================================
+West    M4     ``ev_valid``, ``ev_data[63:0]``,  Centred on the ring pairs, from
+               ``ev_ready``                      south: ``ev_ready``, ``ev_valid``,
+                                                 ``ev_data[0]`` to ``[63]``
+East    M4     ``ro_data[511:0]``, ``ro_valid``, Centred in the middle band, from
+               ``ro_last``, ``ro_ready``         north: ``ro_data[0]`` to
+                                                 ``[255]``, the handshakes, then
+                                                 ``[256]`` to ``[511]``
+South   M5     ``scan_in``, ``scan_en``,         Between the banks of channel 4
+               ``test_mode``
+South   M5     ``clk``, ``rst_n``, ``cfg_clk``,  Between the banks of channel 5
+               ``cfg_rst_n``, AXI write address,
+               data and response
+South   M5     AXI read address and data,        Between the banks of channel 6
+               ``irq``
+South   M5     ``scan_out``                      Between the banks of channel 7
+======= ====== ================================= ==================================
+
+Power grid and taps
+~~~~~~~~~~~~~~~~~~~
+
+====== ========== ============================== ============================
+Layer  Direction  Width and pitch (um)           Use
+====== ========== ============================== ============================
+M1, M2 horizontal 0.018 on every row             Cell rails
+M5     vertical   0.12 pairs, pitch 5.4          Core straps
+M5     vertical   0.12 pairs, pitch 2.16         Over each macro, to its M4
+                                                 supply rails
+M6     horizontal 0.288, pitch 5.4               Core straps
+M7     vertical   0.544, pitch 10.8              Straps
+M8     horizontal 1.6, pitch 21.6                Straps, no signal
+M9     vertical   1.6, pitch 21.6                Straps and the supply pins,
+                                                 no signal
+====== ========== ============================== ============================
+
+The vias between M6 and M7 are spaced with a cut pitch of 0.078 um and
+those between M8 and M9 with 0.114 um, because the default arrays break
+the cut spacing of the kit's rules. Signals are routed on M2 to M7.
+``TAPCELL_ASAP7_75t_L`` stands at both ends of every row and every 25 um
+along it.
+
+Placement
+~~~~~~~~~
+
+Global placement is driven by timing at the SS corner in functional
+mode, with ideal clocks, the derates and the clock uncertainty, and the
+scan flops in place. Each constant input gets a tie cell of its own
+first, and the synthesis buffers are removed. After it, the ports are
+buffered, and slew, load and fanout are repaired with ``scan_en`` free
+of its case analysis, so that its net to every scan flop is buffered
+too. Setup is then repaired at SS and the cells are legalized.
+
+``make check-floorplan`` holds the floorplan and the placed design to
+the rules of this section: utilization within 0.5 points of 52% and an
+aspect ratio within 0.5% of 1.5 at the floorplan, a halo of at least
+2 um around every macro with no row or cell inside it, each port on its
+edge, macros in R0 or MY only, signals on M1 to M7 with M8 and M9 for
+the supplies alone, and scan chains of at most 500 flops. Before the
+chains are stitched, it checks that the scan flops divided over the
+``scan_in`` ports give at most 500 a chain.

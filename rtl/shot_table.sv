@@ -1,0 +1,107 @@
+// Shot table and live pointer
+
+module shot_table
+  import wetzlar_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic [RING_PTR_BITS-1:0] head,
+  input  logic [2:0]               evict_count,
+  input  logic                     depart,
+  input  logic                     rule,
+  input  logic [WINDOW_BITS-1:0]   lookup_window,
+  output logic                     move,
+  output logic [RING_PTR_BITS-1:0] target
+);
+
+  // Entry k holds the start of the shot k shots before the current one. The
+  // table shifts in the cycle after a marker is granted, so the start of shot
+  // n-W+1 is entry W-1 before that shift and the start of n-W+2 is entry W-1
+  // after it, and 64 entries cover a window of 64.
+  localparam int SHOTS = 64;
+  localparam int INDEX_BITS = 6;
+
+  // An entry that live has passed is set to live. The flag at_live stands for
+  // that value: live only moves forward, so such an entry is passed again at
+  // every later move and keeps reading as live.
+  logic [SHOTS-1:0][RING_PTR_BITS-1:0] start;
+  logic [SHOTS-1:0]                    at_live;
+  logic [RING_PTR_BITS-1:0]            live;
+  logic [INDEX_BITS-1:0]               lookup_index;
+  logic [INDEX_BITS-1:0]               index;
+  logic                                target_at_live;
+  logic [RING_PTR_BITS-1:0]            target_ahead;
+  logic                                later;
+  logic [RING_PTR_BITS-3:0]            live_word_next;
+  logic [SHOTS-1:0]                    passed;
+  logic [SHOTS-1:0]                    older;
+
+  // Look up the oldest start that the window keeps one cycle ahead. An
+  // eviction at the marker's grant can pass that start; the registered copy
+  // then lies behind live and does not count as later, which is the result
+  // the clamped entry gives.
+  assign lookup_index = INDEX_BITS'(lookup_window - 1'b1);
+
+  always_ff @(posedge clk) begin
+    target <= start[lookup_index];
+    target_at_live <= at_live[lookup_index];
+    index <= lookup_index;
+  end
+
+  assign target_ahead = target - live;
+  assign later = !target_at_live && target_ahead != '0 && target_ahead <= RING_PTR_BITS'(RING_ENTRIES);
+  assign move = (depart || rule) && later;
+
+  // Find the starts that an eviction passes
+  assign live_word_next = live[RING_PTR_BITS-1:2] + 1'b1;
+
+  always_comb begin
+    for (int k = 0; k < SHOTS; k++) begin
+      logic [1:0] low_ahead;
+      logic       borrow;
+      logic       near;
+      low_ahead = start[k][1:0] - live[1:0];
+      borrow = start[k][1:0] < live[1:0];
+      near = borrow ? start[k][RING_PTR_BITS-1:2] == live_word_next
+                    : start[k][RING_PTR_BITS-1:2] == live[RING_PTR_BITS-1:2];
+      passed[k] = near && {1'b0, low_ahead} < evict_count;
+      older[k] = 7'(k) >= {1'b0, index};
+    end
+  end
+
+  // Move live
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else if (move) begin
+      live <= target;
+    end else begin
+      live <= live + RING_PTR_BITS'(evict_count);
+    end
+  end
+
+  // Shift in the new shot after a marker, and set the passed starts to live
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else if (depart) begin
+      start <= {start[SHOTS-2:0], head};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      at_live <= '0;
+    end else if (depart) begin
+      at_live[0] <= 1'b0;
+      for (int k = 1; k < SHOTS; k++) begin
+        at_live[k] <= at_live[k-1] || (move && older[k-1]);
+      end
+    end else begin
+      for (int k = 0; k < SHOTS; k++) begin
+        at_live[k] <= at_live[k] || (move && older[k]) || passed[k];
+      end
+    end
+  end
+
+endmodule
