@@ -234,7 +234,7 @@ after the port changes.
 ===================== ========================= ===========================
 Reset                 Minimum low time          What it does
 ===================== ========================= ===========================
-``rst_n`` alone       4 ``clk`` cycles           Clears the FIFO, the ring,
+``rst_n`` alone       4 ``clk`` cycles          Clears the FIFO, the ring,
                                                 the update pipelines, the
                                                 read-out, the counts and
                                                 the shot count. Clears

@@ -19,13 +19,13 @@ never read by the build.
 Clocks, resets and modes
 ------------------------
 
-============ ======== ========= ======= ==================================
-SDC clock    Port     Period    Mode    Clocks
-============ ======== ========= ======= ==================================
-``core_clk`` ``clk``  943 ps    func    every datapath and macro
-``cfg_clk``  ``cfg_clk`` 1886 ps func   AXI4-Lite slave and registers
-``scan_clk`` ``clk``  10 ns     shift   every scan flop
-============ ======== ========= ======= ==================================
+============ ============= ========= ======= ===============================
+SDC clock    Port          Period    Mode    Clocks
+============ ============= ========= ======= ===============================
+``core_clk`` ``clk``       943 ps    func    every datapath and macro
+``cfg_clk``  ``cfg_clk``   1886 ps   func    AXI4-Lite slave and registers
+``scan_clk`` ``clk``       10 ns     shift   every scan flop
+============ ============= ========= ======= ===============================
 
 ``cfg_clk`` is ``clk`` divided by two upstream, with rising edges aligned
 at the boundary. It is a generated clock of ``core_clk`` in the SDC, so
@@ -305,7 +305,7 @@ The block is a rectangle 1.5 times as wide from west to east as it is
 tall. At the floorplan, the standard cells of the scan netlist and the
 twenty macros take 52% of the core. The floorplan is computed from the
 netlist each time it is built (``make floorplan``), so the figures below
-move with the RTL. They are those of the netlist of 61,983 cells.
+move with the RTL. They are those of the netlist of 59,117 cells.
 
 Die size
 ~~~~~~~~
@@ -313,13 +313,13 @@ Die size
 =============================== ===================================
 Quantity                        Value
 =============================== ===================================
-Standard cells (scan netlist)   8,114 um2 (8,797 scan flops)
+Standard cells (scan netlist)   8,189 um2 (9,200 scan flops)
 Macros                          20 x 8.36 x 28.0 = 4,681.6 um2
-Core area needed                (8,114 + 4,682) / 0.52 = 24,607 um2
+Core area needed                (8,189 + 4,682) / 0.52 = 24,751 um2
 Core margin                     2.16 um on each side
-Die                             197.64 x 131.76 um
-Core                            193.32 x 127.44 um, 472 rows
-Utilization at the floorplan    51.9%
+Die                             198.45 x 132.30 um
+Core                            194.13 x 127.98 um, 474 rows
+Utilization at the floorplan    51.8%
 =============================== ===================================
 
 The die height ``h`` solves ``(1.5 h - 2m)(h - 2m) = A`` for the core
@@ -334,7 +334,7 @@ Macro rows
 The histogram macros stand in two rows against the north and south edges
 of the core, channels 0 to 3 in the north row and 4 to 7 in the south
 row, each from west to east. Each row is cut into four channel slots of
-a quarter of the core width (48.33 um). Bank 0 is placed mirrored (MY)
+a quarter of the core width (48.53 um). Bank 0 is placed mirrored (MY)
 at the west end of its slot, so its pins face east, and bank 1 unmirrored
 (R0) at the east end, with its pins facing west. The channel pipeline
 sits in the 31.5 um between the two pin edges, next to both banks'

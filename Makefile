@@ -1,0 +1,198 @@
+# Wetzlar-HIST build
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+THREADS ?= 8
+PYTHON3 ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
+YOSYS ?= yosys
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+
+include flow/config.mk
+
+BUILD := build
+KIT_DIR := $(BUILD)/kit
+SYNTH_DIR := $(BUILD)/synth
+PLACE_DIR := $(BUILD)/place
+STAMP_DIR := $(BUILD)/stamps
+CHECK_DIR := $(PLACE_DIR)/checks
+KIT_TCL := $(KIT_DIR)/kit.tcl
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).synth.v
+FUNC_SDC := flow/sdc/func.sdc
+SIGNOFF_CONFIG := signoff/wetzlar_hist.toml
+CI_DIR := $(BUILD)/ci
+
+STAMP := $(PYTHON3) scripts/stamp.py
+OPENROAD_RUN := $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
+OPENROAD_PYTHON := $(OPENROAD) -python -no_splash -no_init -threads $(THREADS) -exit
+# Run an OpenROAD script with its log under the place folder, and show the log's end if it fails
+LOGGED = $(OPENROAD_RUN) -log $(PLACE_DIR)/logs/$(1).log $(2) > /dev/null || \
+  { tail -n 30 $(PLACE_DIR)/logs/$(1).log; echo "$(1) failed, see $(PLACE_DIR)/logs/$(1).log"; exit 1; }
+design_list = $(shell $(PYTHON3) -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"] or []))')
+SYNTH_FILES := $(call design_list,files)
+SYNTH_INCLUDE_DIRS := $(call design_list,inc)
+
+export THREADS KIT_TCL DESIGN_TOP MACRO_HALO PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
+  MAX_ROUTING_LAYER DONT_USE_CELLS
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all kit synth scan floorplan pdn global place ci-flow check-stages check-placed check-stage-selftest \
+  check-floorplan test test-function test-early help clean-place FORCE
+
+all: place
+
+help:
+	@echo "make kit | synth | scan | floorplan | pdn | global | place | ci-flow | check-floorplan | model | test"
+
+-include flow/checks.mk
+-include murphi/model.mk
+
+# Kit views
+kit: $(KIT_TCL)
+
+$(STAMP_DIR)/kit: flow/kit_setup.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --setting FLOW_HOME=$(FLOW_HOME)
+
+$(KIT_TCL): $(STAMP_DIR)/kit
+	$(PYTHON3) flow/kit_setup.py --out $(KIT_DIR)
+	@touch $@
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMP_DIR)/synth: design.json $(SYNTH_FILES) flow/synth.tcl flow/cell_count.py scripts/check_withdrawn.py \
+    $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --setting QUEUE_DEPTH=$(QUEUE_DEPTH) --setting SCAN_CHAINS=$(SCAN_CHAINS)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth
+	@mkdir -p $(SYNTH_DIR)
+	env TMPDIR=/tmp TERM=xterm SYNTH_DIR=$(SYNTH_DIR) QUEUE_DEPTH=$(QUEUE_DEPTH) SCAN_CHAINS=$(SCAN_CHAINS) \
+	  SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(SYNTH_FILES)" SYNTH_INCLUDE_DIRS="$(SYNTH_INCLUDE_DIRS)" \
+	  $(YOSYS) -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+
+# Scan swap, on a database of the netlist
+scan: $(PLACE_DIR)/0_scan.odb
+
+$(STAMP_DIR)/scan: $(SYNTH_NETLIST) flow/read_netlist.tcl flow/scan_swap.py $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(PLACE_DIR)/0_scan.odb: $(STAMP_DIR)/scan
+	@mkdir -p $(PLACE_DIR)/logs
+	NETLIST=$(SYNTH_NETLIST) OUT_DB=$(PLACE_DIR)/0_netlist.odb $(call LOGGED,0_netlist,flow/read_netlist.tcl)
+	$(OPENROAD_PYTHON) flow/scan_swap.py $(PLACE_DIR)/0_netlist.odb $@ 2>&1 | tee $(PLACE_DIR)/logs/0_scan.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# Floorplan: die, rows, tracks, macros, halos and pins
+floorplan: $(PLACE_DIR)/1_floorplan.odb
+
+$(STAMP_DIR)/floorplan: $(PLACE_DIR)/0_scan.odb flow/floorplan.py $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
+	  --setting ASPECT_RATIO=$(ASPECT_RATIO) --setting MACRO_HALO=$(MACRO_HALO)
+
+$(PLACE_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan
+	@mkdir -p $(PLACE_DIR)/logs
+	$(OPENROAD_PYTHON) flow/floorplan.py --kit $(KIT_TCL) --db $(PLACE_DIR)/0_scan.odb --top $(DESIGN_TOP) \
+	  --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) --halo $(MACRO_HALO) --threads $(THREADS) \
+	  --odb $@ --def $(PLACE_DIR)/1_floorplan.def --pin-order $(PLACE_DIR)/pin_order.txt \
+	  2>&1 | tee $(PLACE_DIR)/logs/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Taps and power grid
+pdn: $(PLACE_DIR)/2_pdn.odb
+
+$(STAMP_DIR)/pdn: $(PLACE_DIR)/1_floorplan.odb flow/pdn.tcl $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --setting MACRO_HALO=$(MACRO_HALO)
+
+$(PLACE_DIR)/2_pdn.odb: $(STAMP_DIR)/pdn
+	IN_DB=$(PLACE_DIR)/1_floorplan.odb OUT_DB=$@ $(call LOGGED,2_pdn,flow/pdn.tcl)
+
+# Global placement, driven by timing at SS in func
+global: $(PLACE_DIR)/3_gpl.odb
+
+PLACE_SETTINGS = --setting PLACE_DENSITY=$(PLACE_DENSITY) --setting MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+  --setting MIN_CLOCK_ROUTING_LAYER=$(MIN_CLOCK_ROUTING_LAYER) --setting MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+  --setting "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+
+$(STAMP_DIR)/global: $(PLACE_DIR)/2_pdn.odb flow/place.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS)
+
+$(PLACE_DIR)/3_gpl.odb: $(STAMP_DIR)/global
+	PLACE_STAGE=global PLACE_DIR=$(PLACE_DIR) IN_DB=$(PLACE_DIR)/2_pdn.odb SDC_FILE=$(FUNC_SDC) \
+	  $(call LOGGED,3_gpl,flow/place.tcl)
+	@grep "^place:" $(PLACE_DIR)/logs/3_gpl.log
+
+# Repair, legalization and reports
+place: $(PLACE_DIR)/4_placed.odb
+
+$(STAMP_DIR)/place: $(PLACE_DIR)/3_gpl.odb flow/place.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS)
+
+$(PLACE_DIR)/4_placed.odb: $(STAMP_DIR)/place
+	PLACE_STAGE=detail PLACE_DIR=$(PLACE_DIR) IN_DB=$(PLACE_DIR)/3_gpl.odb SDC_FILE=$(FUNC_SDC) \
+	  $(call LOGGED,4_placed,flow/place.tcl)
+	@grep "^place:" $(PLACE_DIR)/logs/4_placed.log
+	$(PYTHON_EXE) scripts/unit_map.py --kit $(KIT_TCL) --def $(PLACE_DIR)/4_placed.def --png $(PLACE_DIR)/4_placed.units.png
+
+# Checks on every saved database through global placement
+CHECK_STAGE = STAGE_CHECKS="$(2)" CHECK_DB=$(1) SDC_FILE=$(FUNC_SDC) CHECK_DIR=$(CHECK_DIR)/$(basename $(notdir $(1))) \
+  $(OPENROAD_RUN) -log $(CHECK_DIR)/$(basename $(notdir $(1))).log flow/check_stage.tcl > /dev/null; \
+  status=$$?; grep "^check_stage:" $(CHECK_DIR)/$(basename $(notdir $(1))).log; exit $$status
+
+STAGE_DATABASES := $(PLACE_DIR)/0_scan.odb $(PLACE_DIR)/1_floorplan.odb $(PLACE_DIR)/2_pdn.odb $(PLACE_DIR)/3_gpl.odb
+
+check-stages: $(PLACE_DIR)/3_gpl.odb
+	@mkdir -p $(CHECK_DIR)
+	@$(call CHECK_STAGE,$(PLACE_DIR)/1_floorplan.odb,macros)
+	@$(call CHECK_STAGE,$(PLACE_DIR)/2_pdn.odb,macros supplies grid)
+	@$(call CHECK_STAGE,$(PLACE_DIR)/3_gpl.odb,sdc macros supplies)
+	$(PYTHON3) scripts/check_withdrawn.py $(SYNTH_NETLIST) $(STAGE_DATABASES)
+
+ci-flow: check-stages
+
+check-placed: $(PLACE_DIR)/4_placed.odb
+	@mkdir -p $(CHECK_DIR)
+	@$(call CHECK_STAGE,$(PLACE_DIR)/4_placed.odb,sdc macros supplies grid placement)
+	$(PYTHON3) scripts/check_withdrawn.py $(PLACE_DIR)/4_placed.odb
+
+# Each stage check must fail on a broken input
+check-stage-selftest: $(PLACE_DIR)/2_pdn.odb
+	@bash scripts/check_stage_selftest.sh
+
+# Floorplan and scan targets, with the check's own failing cases
+check-floorplan: $(PLACE_DIR)/4_placed.odb
+	$(PYTHON3) scripts/check_floorplan.py --kit $(KIT_TCL) --floorplan $(PLACE_DIR)/1_floorplan.def \
+	  --placed $(PLACE_DIR)/4_placed.def --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) \
+	  --halo $(MACRO_HALO) --max-routing-layer $(MAX_ROUTING_LAYER)
+	$(PYTHON3) scripts/check_floorplan.py --self-test --kit $(KIT_TCL) --floorplan $(PLACE_DIR)/1_floorplan.def \
+	  --placed $(PLACE_DIR)/4_placed.def --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) \
+	  --halo $(MACRO_HALO) --max-routing-layer $(MAX_ROUTING_LAYER) --scratch $(PLACE_DIR)/selftest
+
+# Continuous integration
+test-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff-function
+
+test-early: $(PLACE_DIR)/3_gpl.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/3_gpl.odb --out $(CI_DIR)/signoff-early
+
+TEST_STEPS := test-function ci-flow test-early check-placed check-floorplan check-stage-selftest \
+  check-withdrawn-selftest
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  echo "test: $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "test: PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "test: FAIL $$step ($$(( $$(date +%s) - start )) s)"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean-place:
+	rm -rf $(PLACE_DIR) $(STAMP_DIR)/scan $(STAMP_DIR)/floorplan $(STAMP_DIR)/pdn $(STAMP_DIR)/global $(STAMP_DIR)/place
+
+FORCE:
