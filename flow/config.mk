@@ -2,8 +2,9 @@
 
 DESIGN_TOP ?= wetzlar_hist
 PLATFORM ?= asap7
-QUEUE_DEPTH ?= 8
-SCAN_CHAINS ?= 20
+# Keep these equal to the parameter defaults of rtl/wetzlar_hist.sv
+QUEUE_DEPTH ?= 10
+SCAN_CHAINS ?= 21
 
 # Floorplan
 CORE_UTILIZATION ?= 0.52
