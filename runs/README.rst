@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is a run that decided something. Setup figures are at SS in
+``func``, hold at FF. Placement runs use ideal clocks, so they give no
+hold figure. A dash means that the stage did not produce the figure.
+
+=============================== ========= =========== ======== ========== ====== ========= ===== ==========
+Run                             Commit    Stage       WNS (ps) TNS (ps)   Hold   Overflow  DRC   Area (um2)
+=============================== ========= =========== ======== ========== ====== ========= ===== ==========
+First placement, depth 8        (earlier  placement   -154.0   -222,237   \-     \-        \-    13,189
+                                front
+                                end)
+Second placement, depth 8       2d50dd7   placement   +10.9    0          \-     0         \-    13,062
+Placement, depth 10             c905f28   placement   +9.6     0          \-     0         \-    13,413
+=============================== ========= =========== ======== ========== ====== ========= ===== ==========
+
+The area is the placed cell and macro area that OpenROAD reports. The
+records:
+
+* ``rate_study.rst``: the update rate at queue depths 4 to 16, and the
+  choice of returning credits in the cycle of their pop.
+* ``trial_placement.rst``: the first placements, the front end's logic
+  depth and its fix.
