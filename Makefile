@@ -171,7 +171,7 @@ check-floorplan: $(PLACE_DIR)/4_placed.odb
 
 # Continuous integration
 test-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(CI_DIR)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-function
 
 test-early: $(PLACE_DIR)/3_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/3_gpl.odb --out $(CI_DIR)/signoff-early
