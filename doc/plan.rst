@@ -298,6 +298,59 @@ LVT is the main flavour, and SLVT is allowed on at most 25% of the
 cells. Every flop but the reset synchronizers is a scan flop. The chains
 are stitched by placement, at most 500 flops each.
 
+Timing budgets
+--------------
+
+Every port meets a register inside the block with at most one gate level
+between, because the outside budgets leave little of the 943 ps period.
+
+============= ======== ======= ====================================
+Ports         Outside  Inside  Inside path
+============= ======== ======= ====================================
+``ev_*``      380 ps   533 ps  port register, or ``ev_ready``
+                               register to pin
+``ro_ready``  470 ps   443 ps  one OR gate and a buffer tree to
+                               the 513 enables of the output
+                               register
+``ro_*`` out  470 ps   443 ps  output register to pin
+``s_axi_*``   940 ps   891 ps  half-rate clock (1,886 ps)
+============= ======== ======= ====================================
+
+The inside figure is the period less the outside delay and the setup
+uncertainty (30 ps on ``core_clk``, 55 ps on ``cfg_clk``). The 5% derates
+and the clock skew at the port registers come out of it too. The
+tightest case is ``ro_ready``, whose fanout of about 515 loads needs a
+buffer tree of three levels.
+
+Sizes
+-----
+
+The first synthesis of the complete RTL at ``QUEUE_DEPTH`` 10 (``make
+synth``, hierarchical mapping before flattening) gives these counts. The
+flat netlist has 61,913 cells, or 55,537 without buffers and ties.
+
+============================ ======== ======== =======
+Unit                         Cells    Flops    Macros
+============================ ======== ======== =======
+Input port register and FIFO 4,713    813      0
+Ring, shot table and replay  13,235   1,398    4
+Allocator and control        3,258    195      0
+Channel pipeline, each       3,816    533      2
+Channel pipelines, 8         30,700   4,264    16
+Read-out collector           12,981   2,599    0
+Counters and AXI slave       899      149      0
+Total                        65,702   9,422    20
+============================ ======== ======== =======
+
+The count is over the planned 50,000 at every queue depth from 4 to 16
+(57,544 at 4, 70,915 at 16, at the earlier depth-8 front end). Two units
+are larger than the plan assumed. The read-out collector holds the output
+register and a skid buffer of four words, because a read slot is free
+again only five edges after it is taken, and the shot table keeps 64
+start pointers with the logic that marks the passed ones. The depth was
+set to 10 because that is the smallest depth at which the workload meets
+three events per cycle.
+
 Floorplan
 ---------
 
