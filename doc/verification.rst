@@ -77,6 +77,18 @@ interface does not say whether ``WINDOW`` is forced to 64 as the reset
 enters or reset at the next edge. A value of ``W`` that is neither the
 old one nor 64, or that changes back, matches no alternative.
 
+Test mode
+~~~~~~~~~
+
+The interface replaces ``cfg_clk`` by ``clk`` inside the block while
+``test_mode`` is high. The bench checks this in capture, with ``scan_en``
+low. It switches ``test_mode`` while ``clk`` and ``cfg_clk`` are both low,
+with no AXI transfer in progress, and then runs its AXI master, monitor
+and response timing on every ``clk`` edge. Meanwhile ``cfg_clk`` keeps
+running, or is held low or held high, so that a block that still takes
+any edge from ``cfg_clk`` answers late or not at all. Resets are not
+driven in test mode.
+
 Register file model
 ~~~~~~~~~~~~~~~~~~~
 
@@ -95,6 +107,11 @@ enables the log, every write is recorded with its time, address, old and
 new data, which gives the edge at which a bin changed. A flip request
 names an instance pattern, an address and a bit, and the bench checks
 that exactly one instance took it.
+
+Every write is also queued with its time and instance, whether or not
+the log is enabled. The bench takes the queue at each ``clk`` edge and
+fails a write that does not fall on a rising edge of ``clk``, because
+every macro is clocked by ``clk`` or a gated copy of it.
 
 Case files
 ----------
@@ -131,6 +148,9 @@ Command                            Meaning
 ``ALT n`` ... ``ALTEND``           Region with n window alternatives
 ``KNOB name percent``              Source gaps, ``ro_ready``, AXI ready and gaps
 ``RB``, ``RE``, ``T``, ``TS``      Rate measurement and time stamps
+``REQ name floor``                 Fail when a rate is below the floor
+``TM setting``                     Test mode with ``cfg_clk`` ``run``, ``low``
+                                   or ``high``, or ``off``
 ================================== ==============================================
 
 Running the bench
@@ -152,19 +172,23 @@ Runs
 ----
 
 All runs are listed in ``design.json``. Every run checks all read-outs
-word for word, the handshake rules and the register values it reads,
-and fails on any ``ERROR``. The two runs that start from a random state
-pass ``+verilator+rand+reset+2`` with a fixed ``+verilator+seed``, so that
-a failure can be repeated.
+word for word, the handshake rules, the register values it reads and
+the clock edge of every macro write, and fails on any ``ERROR``. The two
+runs that start from a random state pass ``+verilator+rand+reset+2`` with
+a fixed ``+verilator+seed``, so that a failure can be repeated.
 
 =============== ============================================ ============================
 Run             What it checks                               Pass criterion
 =============== ============================================ ============================
 ``smoke``       Reset values, address decoding and           Every read and read-out as
-                ``SLVERR``, ``WINDOW`` clamping and strobes, predicted
-                write and read of one register in one
-                cycle, shot ends in every lane, empty lanes
-                and the reserved bit, small windows
+                ``SLVERR``, ``WINDOW`` clamping and strobes, predicted, AXI responses
+                write and read of one register in one        one ``clk`` cycle after the
+                cycle, shot ends in every lane, empty lanes  request in test mode
+                and the reserved bit, small windows; 150
+                shots of 0 to 3 photons at W = 64; register
+                accesses, evictions and clears in test mode
+                with ``cfg_clk`` running, held low and held
+                high
 ``random``      Long random traffic with shot ends, window   Every read-out, read and
                 changes, clamped values, register accesses   count as predicted, bus
                 beside the traffic, ``ro_ready``,            stable while stalled
@@ -174,20 +198,27 @@ Run             What it checks                               Pass criterion
                 with ``ro_ready`` high: update latency at    and read-out latency, and
                 the macro write log, read-out latency to     their maxima, which sign-off
                 word 0                                       holds to 9 and 13 cycles
-``workload``    Full beats every cycle on random channels,   Figures printed: in-shot
-                W = 2 with shots of 689 beats (2,756         rate (lowest steady shot),
-                photons) started every 1,060 cycles, so the  long-run rate, power
-                window is full and every photon evicts one;  windows; exact read-outs
-                then an idle period                          and ``DROPPED``
+``workload``    Full beats every cycle on random channels,   In-shot rate at least 3,000
+                W = 2 with shots of 689 beats (2,756         events per 1,000 cycles;
+                photons) started every 1,060 cycles, so the  figures printed: in-shot
+                window is full and every photon evicts one;  rate (lowest steady shot),
+                then an idle period                          long-run rate, power
+                                                             windows; exact read-outs
+                                                             and ``DROPPED``
 ``one_channel`` One channel alone with random bins, with     At least 1,000 updates per
                 every update on one word, on one bin and on  1,000 cycles, parity count
                 two words back to back                       0
 ``ring_full``   Ring full at W = 64, a shot larger than the  Exact ``DROPPED``,
                 ring, window shrink and growth while full,   ``IRQ_STATUS`` and ``irq``;
                 clears, reads that meet a write of their     after the clear in traffic,
-                register, a clear while photons are evicted  ``DROPPED`` between the
-                                                             evictions after it and all
-                                                             evictions
+                register, a clear while photons are evicted; ``DROPPED`` between the
+                a full window taking beats of 1 to 4         evictions after it and all
+                photons from idle; a full ring at W = 2 with evictions; exact read-outs
+                0 to 4 entries left to replay when a beat of
+                four photons arrives; evictions across empty
+                and small shots; a full ring with the head
+                inside a word, idle, then a smaller window;
+                long shots of partly empty beats at W = 2
 ``parity``      Bits flipped in histogram counts and parity  Exact ``PARITY_ERRORS`` and
                 bits and in ring entries of departing shots, ``irq``
                 then read-outs and updates of those words
@@ -271,5 +302,9 @@ Not covered
   counts when a clear meets an event (only the bounds above are checked).
 * Bit flips while updates or a replay are in flight. The reference model
   defines flips only for an idle block.
-* Scan shift and capture. The bench holds ``test_mode``, ``scan_en`` and
-  ``scan_in`` at 0.
+* Scan shift. The bench holds ``scan_en`` and ``scan_in`` at 0, and uses
+  ``test_mode`` only for the configuration clock in capture.
+* Cycle timing under contention. The interface gives latencies only for
+  an idle block and rates only as floors, so an allocator that grants a
+  segment a cycle late in a rare case (for example beside a replay word
+  of three entries) passes every run as long as the rates hold.

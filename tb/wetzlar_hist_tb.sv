@@ -68,6 +68,17 @@ module wetzlar_hist_tb;
   logic         s_axi_rvalid;
   logic         s_axi_rready = 1'b0;
   logic         irq;
+  logic         test_mode = 1'b0;
+
+  // Clock of the configuration domain as the block should see it: cfg_clk in
+  // functional mode, clk in test mode
+  logic         config_clk = 1'b0;
+
+  // cfg_clk in test mode: CFG_RUN keeps it running, the others hold it
+  localparam int CFG_RUN = 0;
+  localparam int CFG_LOW = 1;
+  localparam int CFG_HIGH = 2;
+  int           cfg_clk_pattern = CFG_RUN;
 
   wetzlar_hist dut (
     .clk           (clk),
@@ -99,7 +110,7 @@ module wetzlar_hist_tb;
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rready  (s_axi_rready),
     .irq           (irq),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_en       (1'b0),
     .scan_in       ('0),
     .scan_out      ()
@@ -225,18 +236,46 @@ module wetzlar_hist_tb;
         1: begin
           edge_count = edge_count + 1;
           clk = 1'b1;
-          cfg_clk = 1'b1;
+          cfg_clk = cfg_clk_pattern != CFG_LOW;
+          config_clk = 1'b1;
         end
-        2: clk = 1'b0;
+        2: begin
+          clk = 1'b0;
+          if (test_mode)
+            config_clk = 1'b0;
+        end
         3: begin
           edge_count = edge_count + 1;
           clk = 1'b1;
-          cfg_clk = 1'b0;
+          cfg_clk = cfg_clk_pattern == CFG_HIGH;
+          config_clk = test_mode;
         end
-        default: clk = 1'b0;
+        default: begin
+          clk = 1'b0;
+          config_clk = 1'b0;
+        end
       endcase
     end
   end
+
+  // Macro writes: each one at a rising edge of clk
+  longint writes_checked = 0;
+
+  function automatic void check_write_clocking();
+    while (sram_log_pkg::write_times.size() > 0) begin
+      longint time_ps;
+      int     id;
+      time_ps = sram_log_pkg::write_times.pop_front();
+      id = sram_log_pkg::write_time_ids.pop_front();
+      writes_checked++;
+      if (edge_time_ps(first_edge_at_or_after(time_ps)) != time_ps)
+        fail($sformatf("%s written at %0.3f ns, which is not a rising edge of clk",
+                       sram_log_pkg::instance_name[id], real'(time_ps) / 1000.0));
+    end
+  endfunction
+
+  always @(posedge clk)
+    check_write_clocking();
 
   // Watchdog
   always @(posedge clk) begin
@@ -653,7 +692,7 @@ module wetzlar_hist_tb;
   bit          read_busy = 1'b0;
   bit          write_busy = 1'b0;
 
-  always @(posedge cfg_clk) begin : axi_monitor
+  always @(posedge config_clk) begin : axi_monitor
     if (monitors_on) begin
       if (in_cfg_quiet(edge_count)) begin
         if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
@@ -715,6 +754,11 @@ module wetzlar_hist_tb;
     #(delay_ps);
   endtask
 
+  // Configuration edges are every other clk edge, or every clk edge in test mode
+  function automatic longint config_step();
+    return test_mode ? 1 : 2;
+  endfunction
+
   // Transfer was dropped by a configuration reset that started after it was taken
   function automatic bit dropped_by_reset(longint taken_edge);
     return cfg_quiet_from != NEVER && taken_edge < cfg_quiet_from && edge_count >= cfg_quiet_from;
@@ -724,16 +768,16 @@ module wetzlar_hist_tb;
                           output longint taken_edge, output bit dropped);
     int gap;
     while (read_busy)
-      @(posedge cfg_clk);
+      @(posedge config_clk);
     read_busy = 1'b1;
-    @(posedge cfg_clk);
+    @(posedge config_clk);
     gap = (axi_gap_max > 0) ? $urandom_range(axi_gap_max, 0) : 0;
-    repeat (gap) @(posedge cfg_clk);
+    repeat (gap) @(posedge config_clk);
     drive_point();
     s_axi_araddr = address | 8'($urandom_range(3, 0));
     s_axi_arvalid = 1'b1;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge config_clk);
       if (s_axi_arvalid && s_axi_arready)
         break;
     end
@@ -745,13 +789,14 @@ module wetzlar_hist_tb;
     data = 'x;
     resp = 'x;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge config_clk);
       if (dropped_by_reset(taken_edge)) begin
         dropped = 1'b1;
         break;
       end
-      // The response rises at the cfg_clk edge after the one that took the request
-      if ((edge_count == taken_edge + 2 && s_axi_rvalid) || (edge_count == taken_edge + 4 && !s_axi_rvalid))
+      // The response rises at the configuration edge after the one that took the request
+      if ((edge_count == taken_edge + config_step() && s_axi_rvalid) ||
+          (edge_count == taken_edge + 2 * config_step() && !s_axi_rvalid))
         fail($sformatf("s_axi_rvalid did not rise at the edge after the read of 0x%02h was taken", address));
       if (s_axi_rvalid && s_axi_rready) begin
         data = s_axi_rdata;
@@ -769,12 +814,12 @@ module wetzlar_hist_tb;
     int gap;
     int skew;
     while (write_busy)
-      @(posedge cfg_clk);
+      @(posedge config_clk);
     write_busy = 1'b1;
-    @(posedge cfg_clk);
+    @(posedge config_clk);
     gap = (axi_gap_max > 0) ? $urandom_range(axi_gap_max, 0) : 0;
     skew = (axi_gap_max > 0) ? $urandom_range(4, 0) : 0;
-    repeat (gap) @(posedge cfg_clk);
+    repeat (gap) @(posedge config_clk);
     drive_point();
     s_axi_awaddr = address | 8'($urandom_range(3, 0));
     s_axi_wdata = data;
@@ -783,12 +828,12 @@ module wetzlar_hist_tb;
     // Raise the two valids, possibly some cycles apart
     if (skew == 1 || skew == 2) begin
       s_axi_awvalid = 1'b1;
-      repeat (skew) @(posedge cfg_clk);
+      repeat (skew) @(posedge config_clk);
       drive_point();
       s_axi_wvalid = 1'b1;
     end else if (skew == 3 || skew == 4) begin
       s_axi_wvalid = 1'b1;
-      repeat (skew - 2) @(posedge cfg_clk);
+      repeat (skew - 2) @(posedge config_clk);
       drive_point();
       s_axi_awvalid = 1'b1;
     end else begin
@@ -796,7 +841,7 @@ module wetzlar_hist_tb;
       s_axi_wvalid = 1'b1;
     end
     forever begin
-      @(posedge cfg_clk);
+      @(posedge config_clk);
       if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
         break;
     end
@@ -810,12 +855,13 @@ module wetzlar_hist_tb;
     dropped = 1'b0;
     resp = 'x;
     forever begin
-      @(posedge cfg_clk);
+      @(posedge config_clk);
       if (dropped_by_reset(taken_edge)) begin
         dropped = 1'b1;
         break;
       end
-      if ((edge_count == taken_edge + 2 && s_axi_bvalid) || (edge_count == taken_edge + 4 && !s_axi_bvalid))
+      if ((edge_count == taken_edge + config_step() && s_axi_bvalid) ||
+          (edge_count == taken_edge + 2 * config_step() && !s_axi_bvalid))
         fail($sformatf("s_axi_bvalid did not rise at the edge after the write of 0x%02h was taken", address));
       if (s_axi_bvalid && s_axi_bready) begin
         resp = s_axi_bresp;
@@ -879,6 +925,36 @@ module wetzlar_hist_tb;
     push_source(ITEM_BEAT, data, 0, 0, "");
   endtask
 
+  // Switch test mode while clk and cfg_clk are both low, so that the
+  // configuration domain gets no extra edge from the switch
+  task automatic set_test_mode(bit enable, int pattern);
+    while (read_busy || write_busy || read_outstanding || write_outstanding)
+      @(posedge clk);
+    do
+      @(posedge clk);
+    while (edge_count % 2 == 0);
+    @(negedge clk);
+    drive_point();
+    if (enable) begin
+      cfg_clk_pattern = pattern;
+      test_mode = 1'b1;
+    end else begin
+      cfg_clk_pattern = CFG_RUN;
+      cfg_clk = 1'b0;
+      #1ps;
+      test_mode = 1'b0;
+    end
+    if (!test_mode)
+      $display("test mode off from edge %0d", edge_count + 1);
+    else if (cfg_clk_pattern == CFG_RUN)
+      $display("test mode on from edge %0d, cfg_clk running", edge_count + 1);
+    else if (cfg_clk_pattern == CFG_LOW)
+      $display("test mode on from edge %0d, cfg_clk held low", edge_count + 1);
+    else
+      $display("test mode on from edge %0d, cfg_clk held high", edge_count + 1);
+    progress();
+  endtask
+
   task automatic write_window(int value);
     wait_source_idle();
     check_write(WINDOW, value, 4'b0001, 2'd0);
@@ -891,7 +967,7 @@ module wetzlar_hist_tb;
     check_read(DROPPED, 32'(dropped_expected), 2'd0);
     check_read(PARITY_ERRORS, 32'(parity_expected), 2'd0);
     check_read(IRQ_STATUS, status, 2'd0);
-    repeat (2) @(posedge cfg_clk);
+    repeat (2) @(posedge config_clk);
     if (irq !== 1'(irq_expected))
       fail($sformatf("irq is %0b, expected %0d", irq, irq_expected));
   endtask
@@ -1467,9 +1543,21 @@ module wetzlar_hist_tb;
           alt_reset_seen = 1'b0;
         end
         "ALTEND": close_alternatives();
+        "TM": begin
+          name = next_token();
+          case (name)
+            "off": set_test_mode(1'b0, CFG_RUN);
+            "run": set_test_mode(1'b1, CFG_RUN);
+            "low": set_test_mode(1'b1, CFG_LOW);
+            "high": set_test_mode(1'b1, CFG_HIGH);
+            default: fail($sformatf("case file: unknown test mode setting %s", name));
+          endcase
+        end
         "RST": begin
           int kind;
           int mode;
+          if (test_mode)
+            fail("case file: reset in test mode");
           kind = reset_kind(next_token());
           a = next_number();
           mode = reset_mode(next_token());
@@ -1528,8 +1616,12 @@ module wetzlar_hist_tb;
         fail("rate measurement left open");
       if (alt_active)
         fail("window alternatives left open");
+      if (test_mode)
+        fail("test mode left on");
     end
-    $display("macro model: %0d reads at the edge of a write to their address", sram_log_pkg::collisions);
+    check_write_clocking();
+    $display("macro model: %0d writes checked at clk edges, %0d reads at the edge of a write to their address",
+             writes_checked, sram_log_pkg::collisions);
     finish_bench();
   end
 

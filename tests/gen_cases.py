@@ -126,6 +126,10 @@ class Case:
         self.model.flip_ring_bit(entry, bit)
         self.emit(f"FR {entry} {bit}")
 
+    def test_mode(self, setting):
+        """Test mode with cfg_clk "run", "low" or "high", or "off"."""
+        self.emit(f"TM {setting}")
+
     def reset(self, kind, length=0, mode="idle", arg=0, dropped=None, parity=None):
         """Reset; the bench checks reads around it against the values given here."""
         known = mode in ("idle", "axi")
@@ -301,6 +305,39 @@ def case_smoke():
     case.drain()
     case.axi_read(WINDOW)
     case.counts()
+
+    # Shots with few or no photons at the largest window
+    case.window(64)
+    for _ in range(150):
+        draw = case.rng.randrange(100)
+        case.shot(0 if draw < 85 else 1 + draw % 3, end_lane_alone=draw % 2 == 0)
+    case.drain()
+    case.counts()
+
+    # Test mode: the configuration domain runs from clk whatever cfg_clk does
+    case.axi_write(IRQ_ENABLE, 1)
+    case.knob("axi_ready", 50)
+    case.knob("axi_gap", 2)
+    for setting, window in (("run", 5), ("low", 64), ("high", 33)):
+        case.test_mode(setting)
+        case.axi_read(WINDOW)
+        case.window(window)
+        case.axi_read(WINDOW)
+        case.axi_read(0x14)
+        case.axi_write(0x40, 0)
+        case.shot(1030)
+        case.shot(6)
+        case.drain()
+        case.counts()
+        case.axi_write(DROPPED, 0)
+        case.axi_write(IRQ_ENABLE, 1 if setting == "run" else 3)
+        case.drain(20)
+        case.counts()
+        case.test_mode("off")
+        case.axi_read(WINDOW)
+        case.axi_read(IRQ_ENABLE)
+    case.knob("axi_ready", 100)
+    case.knob("axi_gap", 0)
     case.write()
 
 
@@ -415,6 +452,7 @@ def case_workload():
     case.emit("FIGRATE shot events_per_kcycle")
     case.emit("FIGMEAN shot events_per_kcycle_mean")
     case.emit("FIGRATE long long_run_events_per_kcycle")
+    case.emit("REQ shot 3000")
     case.write()
 
 
@@ -522,7 +560,87 @@ def case_ring_full():
     case.send(beat([END]))
     case.drain(300)
     case.counts()
+    ring_edges(case)
     case.write()
+
+
+def empty_window(case):
+    """Let every shot leave the window, then set W = 64."""
+    case.window(2)
+    case.send(beat([END]))
+    case.send(beat([END]))
+    case.window(64)
+    case.drain(60)
+
+
+def photons(case, count):
+    return [photon(case.rng.randrange(8), case.rng.randrange(1024)) for _ in range(count)]
+
+
+def ring_edges(case):
+    rng = case.rng
+    case.knob("ev_gap", 0)
+    case.axi_write(DROPPED, 0)
+
+    # A full window, then beats of one to four photons from an idle ring
+    empty_window(case)
+    case.shot(1024)
+    case.drain(60)
+    for count in (1, 3, 2, 1, 4, 3):
+        case.send(beat(photons(case, count)))
+        case.drain(60)
+        case.send(beat([END]))
+        case.drain(60)
+        case.counts()
+
+    # Full ring at W = 2: the departing shot leaves 0 to 4 entries to replay
+    # when a beat of four photons arrives behind the shot end
+    for backlog in (0, 1, 2, 3, 4, 3, 2, 1):
+        case.window(2)
+        case.send(beat([END]))
+        case.send(beat([END]))
+        case.drain(60)
+        case.send_lanes(photons(case, backlog) + [END] + [0] * ((3 - backlog) % 4))
+        lanes = photons(case, 1024 - backlog)
+        lanes[-1] |= END
+        case.send_lanes(lanes + [0] * (-len(lanes) % 4))
+        case.send(beat(photons(case, 4)))
+        case.send(beat(photons(case, rng.randrange(1, 4)) + [END]))
+        case.drain(60)
+        case.counts()
+
+    # Evictions that pass shot starts, empty shots among them
+    empty_window(case)
+    for _ in range(20):
+        case.shot(rng.choice((0, 0, 0, 1, 2, 3, 5)), end_lane_alone=rng.randrange(2) == 0)
+    case.shot(1021)
+    for _ in range(3):
+        case.send(beat(photons(case, 1) + [END]))
+    case.window(3)
+    for _ in range(4):
+        case.shot(rng.randrange(0, 4))
+    case.drain(60)
+    case.counts()
+
+    # Full ring with the head inside a word, idle, then a smaller window
+    for extra in (1, 2, 3, 5):
+        empty_window(case)
+        case.shot(1024 + extra, end_lane_alone=True)
+        case.drain(60)
+        case.window(2)
+        for _ in range(3):
+            case.send(beat([END]))
+        case.drain(60)
+        case.counts()
+
+    # Long shots of partly empty beats at W = 2, every photon past the ring evicting one
+    case.window(2)
+    for _ in range(4):
+        lanes = [photon(rng.randrange(8), rng.randrange(1024)) if rng.randrange(4) else 0 for _ in range(1400)]
+        lanes[-1] |= END
+        case.send_lanes(lanes)
+    case.drain(300)
+    case.counts()
 
 
 def case_parity():

@@ -28,6 +28,10 @@ package sram_log_pkg;
   bit            log_enable;
   write_record_t writes[$];
 
+  // Time and instance of every write, which the bench checks against its clock
+  longint write_times[$];
+  int     write_time_ids[$];
+
   // Reads sampled at the edge of a write to the same address
   int collisions;
 
@@ -82,6 +86,8 @@ package sram_log_pkg;
 
   function automatic void log_write(int id, int address, logic [63:0] old_data, logic [63:0] data);
     write_record_t record;
+    write_times.push_back($time);
+    write_time_ids.push_back(id);
     if (!log_enable)
       return;
     record.time_ps = $time;
