@@ -34,8 +34,6 @@ module event_frontend
   logic [CHANNELS-1:0][4:1] demand_ge;
   logic                   segment_marker;
   logic                   segment_last;
-  logic [1:0]             next_start;
-  logic [1:0]             segment_start;
 
   logic                   run_enable;
   logic                   replay_enable;
@@ -43,20 +41,20 @@ module event_frontend
   logic                   rule;
   logic [WINDOW_BITS-1:0] lookup_window;
 
-  logic [2:0]             live_room;
-  logic [2:0]             free_room;
-  logic [2:0]             departing;
-  logic [1:0]             tail_offset;
+  logic [4:0]             live_room;
+  logic [4:0]             free_room;
+  logic [4:0]             departing;
+  logic [3:0]             tail_at;
   logic                   replay_ready;
   logic [3:0][13:0]       replay_word;
-  logic [3:0][CHANNELS-1:0] replay_channel;
+  logic [4:1][CHANNELS-1:0][4:1] replay_ge;
   logic                   replay_idle;
 
   logic                   segment_grant;
-  logic [2:0]             photon_count;
-  logic [2:0]             evict_count;
+  logic [4:0]             photon_is;
+  logic [4:0]             evict_is;
   logic                   replay_grant;
-  logic [2:0]             replay_count;
+  logic [4:0]             replay_count_is;
 
   // Port register and FIFO
   event_input u_input (
@@ -68,9 +66,9 @@ module event_frontend
     .ev_ready    (ev_ready),
     .window      (window),
     .clear_done      (clear_done),
+    .segment_grant   (segment_grant),
     .beat_done       (beat_done),
     .redecode        (!run_enable),
-    .segment_start   (segment_start),
     .beat_valid      (beat_valid),
     .beat_data       (beat_data),
     .beat_window     (beat_window),
@@ -79,7 +77,6 @@ module event_frontend
     .demand_ge       (demand_ge),
     .segment_marker  (segment_marker),
     .segment_last    (segment_last),
-    .next_start      (next_start),
     .beat_soon       (beat_soon)
   );
 
@@ -95,23 +92,21 @@ module event_frontend
     .photons_are        (photons_are),
     .demand_ge          (demand_ge),
     .segment_last       (segment_last),
-    .next_start         (next_start),
-    .segment_start      (segment_start),
     .beat_done          (beat_done),
     .run_enable         (run_enable),
     .replay_enable      (replay_enable),
     .live_room          (live_room),
     .free_room          (free_room),
     .departing          (departing),
-    .tail_offset        (tail_offset),
+    .tail_at            (tail_at),
     .replay_ready       (replay_ready),
     .replay_word        (replay_word),
-    .replay_channel     (replay_channel),
+    .replay_ge         (replay_ge),
     .segment_grant      (segment_grant),
-    .photon_count       (photon_count),
-    .evict_count        (evict_count),
+    .photon_is          (photon_is),
+    .evict_is           (evict_is),
     .replay_grant       (replay_grant),
-    .replay_count       (replay_count),
+    .replay_count_is    (replay_count_is),
     .credit_return      (credit_return),
     .lane_valid         (lane_valid),
     .lane_entry         (lane_entry),
@@ -126,12 +121,12 @@ module event_frontend
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .segment_grant   (segment_grant),
-    .segment_photons (segment_photons),
-    .photon_count    (photon_count),
-    .beat_data       (beat_data),
-    .evict_count     (evict_count),
+    .photon_is       (photon_is),
+    .evict_is        (evict_is),
     .replay_grant    (replay_grant),
-    .replay_count    (replay_count),
+    .replay_count_is (replay_count_is),
+    .lane_photons    (lane_valid[3:0]),
+    .lane_entry      (lane_entry[3:0]),
     .depart          (depart),
     .rule            (rule),
     .lookup_window   (lookup_window),
@@ -139,10 +134,10 @@ module event_frontend
     .live_room       (live_room),
     .free_room       (free_room),
     .departing       (departing),
-    .tail_offset     (tail_offset),
+    .tail_at         (tail_at),
     .replay_ready    (replay_ready),
     .replay_word     (replay_word),
-    .replay_channel  (replay_channel),
+    .replay_ge      (replay_ge),
     .replay_idle     (replay_idle)
   );
 

@@ -1,4 +1,4 @@
-// Input port register and beat select
+// Input port, FIFO and offer register
 
 module event_input
   import wetzlar_pkg::*;
@@ -13,9 +13,9 @@ module event_input
   input  logic [CHANNELS-1:0]      clear_done,
 
   // Segment at the allocator
+  input  logic                     segment_grant,
   input  logic                     beat_done,
   input  logic                     redecode,
-  input  logic [1:0]               segment_start,
   output logic                     beat_valid,
   output logic [63:0]              beat_data,
   output logic [WINDOW_BITS-1:0]   beat_window,
@@ -24,65 +24,67 @@ module event_input
   output logic [CHANNELS-1:0][4:1] demand_ge,
   output logic                     segment_marker,
   output logic                     segment_last,
-  output logic [1:0]               next_start,
   output logic                     beat_soon
 );
 
-  localparam int FIFO_DEPTH = 8;
+  // Beats waiting behind the offer register, port register included
+  localparam int FIFO_DEPTH = 9;
+  localparam int WAITING_MAX = FIFO_DEPTH - 1;
   localparam int BEAT_BITS = WINDOW_BITS + 64;
   localparam int FILL_BITS = $clog2(FIFO_DEPTH + 1);
+
+  typedef struct packed {
+    logic [3:0]               photons;
+    logic [4:0]               count_is;
+    logic [CHANNELS-1:0][4:1] demand_ge;
+    logic                     marker;
+    logic                     last;
+    logic [1:0]               next_start;
+  } segment_t;
 
   logic                     ready_reg;
   logic                     accept;
   logic                     port_valid;
+  logic                     port_taken;
+  logic                     port_waiting;
   logic [BEAT_BITS-1:0]     port_beat;
   logic [FILL_BITS-1:0]     fifo_count;
-  logic                     from_fifo;
-  logic                     push;
+  logic [BEAT_BITS-1:0]     first_beat;
+  logic [BEAT_BITS-1:0]     second_beat;
   logic                     pop;
-  logic [FILL_BITS:0]       count_hold;
-  logic [FILL_BITS:0]       count_done;
-  logic                     room_hold;
-  logic                     room_done;
+  logic                     stored;
+  logic                     queued;
+  logic [BEAT_BITS-1:0]     queued_beat;
+  logic                     offer_free;
+  logic                     offer_loads;
+  logic [FILL_BITS-1:0]     waiting;
+  logic                     room_kept;
+  logic                     room_taken;
 
-  logic [3:0]               in_photons;
-  logic [4:0]               in_count_is;
-  logic [CHANNELS-1:0][4:1] in_demand_ge;
-  logic                     in_marker;
-  logic                     in_last;
-  logic [1:0]               in_next_start;
-
-  logic [3:0]               port_photons;
-  logic [4:0]               port_count_is;
-  logic [CHANNELS-1:0][4:1] port_demand_ge;
-  logic                     port_marker;
-  logic                     port_last;
-  logic [1:0]               port_next_start;
-
-  logic [BEAT_BITS-1:0]     head_beat;
-  logic [3:0]               head_photons;
-  logic [4:0]               head_count_is;
-  logic [CHANNELS-1:0][4:1] head_demand_ge;
-  logic                     head_marker;
-  logic                     head_last;
-  logic [1:0]               head_next_start;
+  logic [BEAT_BITS-1:0]     offer_beat;
+  logic [1:0]               offer_start;
+  segment_t                 offer;
+  segment_t                 arriving;
+  segment_t                 dequeued;
+  segment_t                 continued;
 
   assign ev_ready = ready_reg & rst_n;
   assign accept = ev_valid & ev_ready;
 
-  // Decode the first segment on the way in
-  segment_decode u_decode (
+  // Decode the first segment of an arriving beat
+  segment_decode u_arriving_decode (
     .beat_data  (ev_data),
     .start      (2'd0),
-    .photons    (in_photons),
-    .count_is   (in_count_is),
-    .demand_ge  (in_demand_ge),
-    .marker     (in_marker),
-    .last       (in_last),
-    .next_start (in_next_start)
+    .photons    (arriving.photons),
+    .count_is   (arriving.count_is),
+    .demand_ge  (arriving.demand_ge),
+    .marker     (arriving.marker),
+    .last       (arriving.last),
+    .next_start (arriving.next_start)
   );
 
-  // Port register on the free-running clock
+  // Port register on the free-running clock. A beat that the offer register
+  // takes at the same edge is marked as taken, else it is stored next.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -94,68 +96,118 @@ module event_input
   always_ff @(posedge clk) begin
     if (accept) begin
       port_beat <= {window, ev_data};
-      port_photons <= in_photons;
-      port_count_is <= in_count_is;
-      port_demand_ge <= in_demand_ge;
-      port_marker <= in_marker;
-      port_last <= in_last;
-      port_next_start <= in_next_start;
     end
   end
 
-  // Store the port beat unless the allocator finishes it straight away
-  assign from_fifo = fifo_count != '0;
-  assign pop = from_fifo & beat_done;
-  assign push = port_valid & (from_fifo | !beat_done);
+  assign port_waiting = port_valid & !port_taken;
 
+  // The FIFO moves one cycle behind the offer register. The pop of a beat
+  // taken at the last edge is still pending, so the oldest waiting beat is
+  // then the second entry.
   event_fifo #(
     .DEPTH (FIFO_DEPTH)
   ) u_fifo (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .ev_valid        (ev_valid),
-    .port_valid      (port_valid),
-    .push            (push),
-    .pop             (pop),
-    .port_beat       (port_beat),
-    .redecode        (redecode),
-    .segment_start   (segment_start),
-    .head_beat       (head_beat),
-    .head_photons    (head_photons),
-    .head_count_is   (head_count_is),
-    .head_demand_ge  (head_demand_ge),
-    .head_marker     (head_marker),
-    .head_last       (head_last),
-    .head_next_start (head_next_start),
-    .count           (fifo_count)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .ev_valid    (ev_valid),
+    .port_valid  (port_valid),
+    .push        (port_waiting),
+    .pop         (pop),
+    .port_beat   (port_beat),
+    .first_beat  (first_beat),
+    .second_beat (second_beat),
+    .count       (fifo_count)
   );
 
-  // Offer the FIFO head, else the port register
-  assign beat_valid = from_fifo | port_valid;
-  assign {beat_window, beat_data} = from_fifo ? head_beat : port_beat;
-  assign segment_photons = from_fifo ? head_photons : port_photons;
-  assign photons_are = from_fifo ? head_count_is : port_count_is;
-  assign demand_ge = from_fifo ? head_demand_ge : port_demand_ge;
-  assign segment_marker = from_fifo ? head_marker : port_marker;
-  assign segment_last = from_fifo ? head_last : port_last;
-  assign next_start = from_fifo ? head_next_start : port_next_start;
+  // Find the oldest waiting beat
+  assign stored = (fifo_count != '0) && !(fifo_count == FILL_BITS'(1) && pop);
+  assign queued = stored || port_waiting;
+  assign queued_beat = !stored ? port_beat : pop ? second_beat : first_beat;
 
-  // Keep room for the port beat and one more accepted at the next edge
-  assign count_hold = {1'b0, fifo_count} + (FILL_BITS + 1)'(port_valid) + (FILL_BITS + 1)'(accept);
-  assign count_done = from_fifo ? count_hold - 1'b1 : (FILL_BITS + 1)'(accept);
-  assign room_hold = count_hold <= (FILL_BITS + 1)'(FIFO_DEPTH - 1);
-  assign room_done = count_done <= (FILL_BITS + 1)'(FIFO_DEPTH - 1);
+  segment_decode u_queued_decode (
+    .beat_data  (queued_beat[63:0]),
+    .start      (2'd0),
+    .photons    (dequeued.photons),
+    .count_is   (dequeued.count_is),
+    .demand_ge  (dequeued.demand_ge),
+    .marker     (dequeued.marker),
+    .last       (dequeued.last),
+    .next_start (dequeued.next_start)
+  );
+
+  // Decode the next segment of the offered beat while control waits at its
+  // shot end. A segment that does not end the beat ends at a marker, so the
+  // allocator grants nothing until this decode is registered.
+  segment_decode u_continued_decode (
+    .beat_data  (offer_beat[63:0]),
+    .start      (offer_start),
+    .photons    (continued.photons),
+    .count_is   (continued.count_is),
+    .demand_ge  (continued.demand_ge),
+    .marker     (continued.marker),
+    .last       (continued.last),
+    .next_start (continued.next_start)
+  );
+
+  // Load the offer register with the oldest beat once its beat is done
+  assign offer_free = !beat_valid || beat_done;
+  assign offer_loads = offer_free && (queued || accept);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      offer_start <= '0;
+      pop <= 1'b0;
+      port_taken <= 1'b0;
+    end else begin
+      if (offer_free) begin
+        beat_valid <= queued || accept;
+        offer_start <= '0;
+      end else if (segment_grant) begin
+        offer_start <= offer.next_start;
+      end
+      pop <= offer_free && queued;
+      port_taken <= offer_free && !queued && accept;
+    end
+  end
+
+  // Load the data whenever the offer register is free, whether or not a beat
+  // arrives, so that the late acceptance only sets the valid flag
+  always_ff @(posedge clk) begin
+    if (offer_free) begin
+      offer_beat <= queued ? queued_beat : {window, ev_data};
+      offer <= queued ? dequeued : arriving;
+    end else if (redecode) begin
+      offer <= continued;
+    end
+  end
+
+  assign beat_data = offer_beat[63:0];
+  assign beat_window = offer_beat[BEAT_BITS-1:64];
+  assign segment_photons = offer.photons;
+  assign photons_are = offer.count_is;
+  assign demand_ge = offer.demand_ge;
+  assign segment_marker = offer.marker;
+  assign segment_last = offer.last;
+
+  // Count the waiting beats and keep room for one more accepted at the next
+  // edge. A stored beat that is already taken still fills its entry, so one
+  // entry is kept for it.
+  assign waiting = fifo_count - FILL_BITS'(pop) + FILL_BITS'(port_waiting) + FILL_BITS'(accept);
+  assign room_kept = waiting < FILL_BITS'(WAITING_MAX);
+  assign room_taken = waiting <= FILL_BITS'(WAITING_MAX);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_reg <= 1'b0;
     end else begin
-      ready_reg <= (&clear_done) & (beat_done ? room_done : room_hold);
+      ready_reg <= (&clear_done) && (offer_loads ? room_taken : room_kept);
     end
   end
 
-  // Tell the ring gate that a beat can reach the allocator
-  assign beat_soon = accept | port_valid | from_fifo;
+  // Tell the ring gate that a beat can be granted in this cycle. The ring
+  // writes one cycle after the grant, so an arriving beat is not needed here.
+  assign beat_soon = port_valid | beat_valid | (fifo_count != '0);
 
 endmodule

@@ -27,6 +27,7 @@ module hist_control
   logic                   state_sweep;
   logic [WINDOW_BITS-1:0] shot_window;
   logic [WINDOW_BITS-1:0] window_clamped;
+  logic [WINDOW_BITS-1:0] offer_window;
   logic                   marker_granted;
 
   // Clamp the window sampled with the marker's beat
@@ -67,11 +68,17 @@ module hist_control
     end
   end
 
+  // Keep the marker's window one cycle after its grant. The lookup in the
+  // depart cycle still reads the old value, but no move follows in drain.
+  always_ff @(posedge clk) begin
+    offer_window <= window_clamped;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shot_window <= WINDOW_BITS'(WINDOW_DEFAULT);
-    end else if (marker_granted) begin
-      shot_window <= window_clamped;
+    end else if (state_depart) begin
+      shot_window <= offer_window;
     end
   end
 

@@ -9,7 +9,7 @@ module ring_replay
   input  logic                     gate_open,
   input  logic                     activity,
   input  logic                     replay_grant,
-  input  logic [2:0]               replay_count,
+  input  logic [4:0]               replay_count_is,
   input  logic [RING_PTR_BITS-1:0] head,
   input  logic [3:0][13:0]         head_word,
   input  logic                     pending_a,
@@ -19,9 +19,10 @@ module ring_replay
   input  logic [3:0][13:0]         pending_a_data,
   input  logic [3:0][13:0]         pending_b_data,
   output logic [RING_PTR_BITS-1:0] tail,
+  output logic [3:0]               tail_at,
   output logic                     replay_ready,
   output logic [3:0][13:0]         replay_word,
-  output logic [3:0][CHANNELS-1:0] replay_channel,
+  output logic [4:1][CHANNELS-1:0][4:1] replay_ge,
   output logic                     fetch_busy,
   output logic [3:0]               mem_rd_en,
   output logic [3:0][5:0]          mem_rd_addr,
@@ -41,16 +42,22 @@ module ring_replay
   logic [1:0]            following;
   logic [3:0][13:0]      word_next;
 
+  logic [RING_PTR_BITS-1:0] tail_next;
+  logic                  ends_word;
+  logic [1:0]            moved_offset;
+  logic [3:0][CHANNELS-1:0] channel_advanced;
+  logic [3:0][3:0][CHANNELS-1:0] channel_from;
+  logic [3:0][4:1][CHANNELS-1:0][4:1] counted_from;
+  logic [4:1][CHANNELS-1:0][4:1] counted_stayed;
+  logic [4:1][CHANNELS-1:0][4:1] counted_moved;
   logic [8:0]            tail_word;
   logic [1:0]            current;
   logic [8:0]            ahead;
-  logic [8:0]            ahead_a;
-  logic [8:0]            ahead_b;
+  logic [3:0][8:0]       slot_word;
   logic                  advance;
   logic [3:0][1:0]       offset;
   logic [3:0][5:0]       word_address;
   logic [3:0]            complete;
-  logic [3:0]            is_head;
   logic [3:0]            fetch;
   logic [3:0]            copy_head;
   logic [3:0]            snoop_a;
@@ -62,9 +69,18 @@ module ring_replay
   assign tail_word = tail[10:2];
   assign current = tail[3:2];
   assign ahead = head[10:2] - tail_word;
-  assign ahead_a = pending_a_word - tail_word;
-  assign ahead_b = pending_b_word - tail_word;
-  assign advance = replay_grant && ({1'b0, tail[1:0]} + replay_count == 3'd4);
+  always_comb begin
+    ends_word = 1'b0;
+    moved_offset = '0;
+    tail_next = {RING_PTR_BITS{replay_count_is[0]}} & tail;
+    for (int n = 1; n <= 4; n++) begin
+      ends_word = ends_word || (replay_count_is[n] && {1'b0, tail[1:0]} + 3'(n) == 3'd4);
+      moved_offset = moved_offset | ({2{replay_count_is[n]}} & (tail[1:0] + 2'(n)));
+      tail_next = tail_next | ({RING_PTR_BITS{replay_count_is[n]}} & (tail + RING_PTR_BITS'(n)));
+    end
+  end
+
+  assign advance = replay_grant && ends_word;
 
   // Place each slot in the window
   always_comb begin
@@ -72,7 +88,18 @@ module ring_replay
       offset[k] = 2'(k) - current;
       word_address[k] = 6'(({1'b0, tail_word[7:0]} + 9'(offset[k])) >> 2);
       complete[k] = ahead > 9'(offset[k]);
-      is_head[k] = ahead == 9'(offset[k]);
+    end
+  end
+
+  // Keep the word that each slot holds, so that the writes and the head word
+  // are matched to a slot without a subtraction from the tail
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (!rst_n) begin
+        slot_word[k] <= 9'(k);
+      end else if (advance && current == 2'(k)) begin
+        slot_word[k] <= slot_word[k] + 9'd4;
+      end
     end
   end
 
@@ -80,9 +107,9 @@ module ring_replay
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       fetch[k] = entered[k] && complete[k];
-      copy_head[k] = entered[k] && is_head[k];
-      snoop_a[k] = pending_a && ahead_a[8:2] == '0 && ahead_a[1:0] == offset[k];
-      snoop_b[k] = pending_b && ahead_b[8:2] == '0 && ahead_b[1:0] == offset[k];
+      copy_head[k] = entered[k] && head[10:2] == slot_word[k];
+      snoop_a[k] = pending_a && pending_a_word == slot_word[k];
+      snoop_b[k] = pending_b && pending_b_word == slot_word[k];
     end
   end
 
@@ -161,13 +188,56 @@ module ring_replay
 
   assign word_next = advance ? slot_next[following] : slot_next[current];
 
-  always_ff @(posedge ring_clk) begin
-    replay_word <= word_next;
-    for (int j = 0; j < 4; j++) begin
+  // Count the entries of each channel among the first n from the tail on,
+  // as thresholds, for every n. They are formed ahead of the grant for each
+  // place the tail can take in its word, with the channels shifted so that
+  // the tail entry comes first.
+  function automatic logic [4:1][CHANNELS-1:0][4:1] counted(logic [3:0][CHANNELS-1:0] channel);
+    logic [4:1][CHANNELS-1:0][4:1] ge;
+    for (int n = 1; n <= 4; n++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        replay_channel[j][c] <= word_next[j][12:10] == 3'(c);
+        logic [3:0] named;
+        for (int j = 0; j < 4; j++) begin
+          named[j] = j < n && channel[j][c];
+        end
+        ge[n][c][1] = |named;
+        ge[n][c][2] = (named[0] && (named[1] || named[2] || named[3]))
+                      || (named[1] && (named[2] || named[3])) || (named[2] && named[3]);
+        ge[n][c][3] = (named[0] && named[1] && (named[2] || named[3]))
+                      || (named[2] && named[3] && (named[0] || named[1]));
+        ge[n][c][4] = &named;
       end
     end
+    return ge;
+  endfunction
+
+  always_comb begin
+    for (int o = 0; o < 4; o++) begin
+      for (int i = 0; i < 4; i++) begin
+        for (int c = 0; c < CHANNELS; c++) begin
+          channel_from[o][i][c] = o + i < 4 && slot_next[current][(o + i < 4) ? o + i : 3][12:10] == 3'(c);
+        end
+      end
+      counted_from[o] = counted(channel_from[o]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        channel_advanced[i][c] = slot_next[following][i][12:10] == 3'(c);
+      end
+    end
+    counted_stayed = '0;
+    counted_moved = '0;
+    for (int o = 0; o < 4; o++) begin
+      counted_stayed = counted_stayed | ({16*CHANNELS{tail[1:0] == 2'(o)}} & counted_from[o]);
+      counted_moved = counted_moved | ({16*CHANNELS{moved_offset == 2'(o)}} & counted_from[o]);
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    replay_word <= word_next;
+    replay_ge <= ({16*CHANNELS{advance}} & counted(channel_advanced))
+                 | ({16*CHANNELS{!advance && replay_grant}} & counted_moved)
+                 | ({16*CHANNELS{!replay_grant}} & counted_stayed);
   end
 
   always_ff @(posedge clk) begin
@@ -178,12 +248,14 @@ module ring_replay
     end
   end
 
-  // Advance the tail
+  // Advance the tail, and keep its place in the word one-hot for the allocator
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= '0;
+      tail_at <= 4'b0001;
     end else if (replay_grant) begin
-      tail <= tail + RING_PTR_BITS'(replay_count);
+      tail <= tail_next;
+      tail_at <= 4'b0001 << tail_next[1:0];
     end
   end
 

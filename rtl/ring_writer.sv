@@ -6,11 +6,9 @@ module ring_writer
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     ring_clk,
-  input  logic                     segment_grant,
-  input  logic [3:0]               segment_photons,
-  input  logic [2:0]               photon_count,
-  input  logic [63:0]              beat_data,
-  output logic [RING_PTR_BITS-1:0] head,
+  input  logic [3:0]               photons,
+  input  logic [3:0][ENTRY_BITS-1:0] photon_entry,
+  input  logic [RING_PTR_BITS-1:0] base,
   output logic [3:0][13:0]         head_word,
   output logic                     pending_a,
   output logic                     pending_b,
@@ -25,6 +23,7 @@ module ring_writer
 
   logic [3:0][13:0] lane_entry;
   logic [3:0][2:0]  position;
+  logic [2:0]       photon_count;
   logic [7:0]       placed;
   logic [7:0][13:0] placed_entry;
   logic [3:0][13:0] word_a;
@@ -39,18 +38,19 @@ module ring_writer
   // Build ring entries with their parity
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      lane_entry[i] = {^beat_data[16*i +: ENTRY_BITS], beat_data[16*i +: ENTRY_BITS]};
+      lane_entry[i] = {^photon_entry[i], photon_entry[i]};
     end
   end
 
-  // Pack the segment photons from the head on
+  // Pack the granted photons from the base on
   always_comb begin
     logic [2:0] rank;
-    rank = {1'b0, head[1:0]};
+    rank = {1'b0, base[1:0]};
     for (int i = 0; i < 4; i++) begin
       position[i] = rank;
-      rank = rank + 3'(segment_photons[i]);
+      rank = rank + 3'(photons[i]);
     end
+    photon_count = rank - {1'b0, base[1:0]};
   end
 
   always_comb begin
@@ -58,7 +58,7 @@ module ring_writer
       placed[q] = 1'b0;
       placed_entry[q] = '0;
       for (int i = 0; i < 4; i++) begin
-        if (segment_photons[i] && position[i] == 3'(q)) begin
+        if (photons[i] && position[i] == 3'(q)) begin
           placed[q] = 1'b1;
           placed_entry[q] = lane_entry[i];
         end
@@ -74,19 +74,10 @@ module ring_writer
     end
   end
 
-  assign fill_end = {1'b0, head[1:0]} + photon_count;
+  assign fill_end = {1'b0, base[1:0]} + photon_count;
   assign crossing = fill_end[2];
-  assign write_a = segment_grant && photon_count != 3'd0;
-  assign write_b = segment_grant && fill_end > 3'd4;
-
-  // Advance the head
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head <= '0;
-    end else if (segment_grant) begin
-      head <= head + RING_PTR_BITS'(photon_count);
-    end
-  end
+  assign write_a = photon_count != 3'd0;
+  assign write_b = fill_end > 3'd4;
 
   always_ff @(posedge ring_clk) begin
     if (write_a) begin
@@ -106,8 +97,8 @@ module ring_writer
   end
 
   always_ff @(posedge ring_clk) begin
-    pending_a_word <= head[10:2];
-    pending_b_word <= head[10:2] + 9'd1;
+    pending_a_word <= base[10:2];
+    pending_b_word <= base[10:2] + 9'd1;
     pending_a_data <= word_a;
     pending_b_data <= word_b;
   end

@@ -13,10 +13,20 @@ module segment_decode
   output logic [1:0]                next_start
 );
 
-  logic [3:0]               in_segment;
-  logic [3:0]               segment_end;
-  logic [2:0]               count;
-  logic [CHANNELS-1:0][2:0] demand;
+  logic [3:0] in_segment;
+  logic [3:0] segment_end;
+  logic [4:1] count_ge;
+
+  // Thresholds of the number of bits set, without adders
+  function automatic logic [4:1] at_least(logic [3:0] bits);
+    logic [4:1] ge;
+    ge[1] = |bits;
+    ge[2] = (bits[0] && (bits[1] || bits[2] || bits[3])) || (bits[1] && (bits[2] || bits[3]))
+            || (bits[2] && bits[3]);
+    ge[3] = (bits[0] && bits[1] && (bits[2] || bits[3])) || (bits[2] && bits[3] && (bits[0] || bits[1]));
+    ge[4] = &bits;
+    return ge;
+  endfunction
 
   // Take the lanes from start up to the first shot end
   always_comb begin
@@ -35,22 +45,19 @@ module segment_decode
   assign next_start = segment_end[0] ? 2'd1 : segment_end[1] ? 2'd2 : 2'd3;
 
   // Count photons, one-hot, and per channel as a thermometer
+  assign count_ge = at_least(photons);
+
   always_comb begin
-    count = '0;
-    for (int i = 0; i < 4; i++) begin
-      count = count + 3'(photons[i]);
-    end
-    for (int n = 0; n <= 4; n++) begin
-      count_is[n] = count == 3'(n);
+    count_is[0] = !count_ge[1];
+    for (int n = 1; n <= 4; n++) begin
+      count_is[n] = count_ge[n] && (n == 4 || !count_ge[(n < 4) ? n + 1 : n]);
     end
     for (int c = 0; c < CHANNELS; c++) begin
-      demand[c] = '0;
+      logic [3:0] named;
       for (int i = 0; i < 4; i++) begin
-        demand[c] = demand[c] + 3'(photons[i] && beat_data[16*i+10 +: 3] == 3'(c));
+        named[i] = photons[i] && beat_data[16*i+10 +: 3] == 3'(c);
       end
-      for (int v = 1; v <= 4; v++) begin
-        demand_ge[c][v] = demand[c] >= 3'(v);
-      end
+      demand_ge[c] = at_least(named);
     end
   end
 

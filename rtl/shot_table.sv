@@ -6,7 +6,7 @@ module shot_table
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic [RING_PTR_BITS-1:0] head,
-  input  logic [2:0]               evict_count,
+  input  logic [4:0]               evict_is,
   input  logic                     depart,
   input  logic                     rule,
   input  logic [WINDOW_BITS-1:0]   lookup_window,
@@ -32,6 +32,10 @@ module shot_table
   logic                                target_at_live;
   logic [RING_PTR_BITS-1:0]            target_ahead;
   logic                                later;
+  logic [RING_PTR_BITS-1:0]            passed_from;
+  logic [2:0]                          passed_count;
+  logic [2:0]                          evict_count;
+  logic [RING_PTR_BITS-1:0]            live_evicted;
   logic [RING_PTR_BITS-3:0]            live_word_next;
   logic [SHOTS-1:0]                    passed;
   logic [SHOTS-1:0]                    older;
@@ -52,19 +56,39 @@ module shot_table
   assign later = !target_at_live && target_ahead != '0 && target_ahead <= RING_PTR_BITS'(RING_ENTRIES);
   assign move = (depart || rule) && later;
 
-  // Find the starts that an eviction passes
-  assign live_word_next = live[RING_PTR_BITS-1:2] + 1'b1;
+  // Count the eviction, and form each result ahead of it
+  always_comb begin
+    evict_count = '0;
+    live_evicted = {RING_PTR_BITS{evict_is[0]}} & live;
+    for (int e = 1; e <= 4; e++) begin
+      evict_count = evict_count | (evict_is[e] ? 3'(e) : 3'd0);
+      live_evicted = live_evicted | ({RING_PTR_BITS{evict_is[e]}} & (live + RING_PTR_BITS'(e)));
+    end
+  end
+
+  // Find the starts that the eviction of the last cycle passed. The flags
+  // follow live one cycle late, so the pass is taken from registered copies.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      passed_count <= '0;
+    end else begin
+      passed_count <= evict_count;
+    end
+    passed_from <= live;
+  end
+
+  assign live_word_next = passed_from[RING_PTR_BITS-1:2] + 1'b1;
 
   always_comb begin
     for (int k = 0; k < SHOTS; k++) begin
       logic [1:0] low_ahead;
       logic       borrow;
       logic       near;
-      low_ahead = start[k][1:0] - live[1:0];
-      borrow = start[k][1:0] < live[1:0];
+      low_ahead = start[k][1:0] - passed_from[1:0];
+      borrow = start[k][1:0] < passed_from[1:0];
       near = borrow ? start[k][RING_PTR_BITS-1:2] == live_word_next
-                    : start[k][RING_PTR_BITS-1:2] == live[RING_PTR_BITS-1:2];
-      passed[k] = near && {1'b0, low_ahead} < evict_count;
+                    : start[k][RING_PTR_BITS-1:2] == passed_from[RING_PTR_BITS-1:2];
+      passed[k] = near && {1'b0, low_ahead} < passed_count;
       older[k] = 7'(k) >= {1'b0, index};
     end
   end
@@ -76,7 +100,7 @@ module shot_table
     end else if (move) begin
       live <= target;
     end else begin
-      live <= live + RING_PTR_BITS'(evict_count);
+      live <= live_evicted;
     end
   end
 
@@ -95,7 +119,7 @@ module shot_table
     end else if (depart) begin
       at_live[0] <= 1'b0;
       for (int k = 1; k < SHOTS; k++) begin
-        at_live[k] <= at_live[k-1] || (move && older[k-1]);
+        at_live[k] <= at_live[k-1] || (move && older[k-1]) || passed[k-1];
       end
     end else begin
       for (int k = 0; k < SHOTS; k++) begin
