@@ -561,7 +561,23 @@ def case_ring_full():
     case.drain(300)
     case.counts()
     ring_edges(case)
+    stale_marker(case)
     case.write()
+
+
+def stale_marker(case):
+    """First eviction in the cycle of a shot-end marker, from an empty ring."""
+    case.reset("core", 4, "idle")
+    case.knob("ro_ready", 100)
+    case.knob("ev_gap", 0)
+    case.window(64)
+    case.shot(1024)
+    case.shot(1)
+    for _ in range(62):
+        case.shot(20)
+    case.shot(4)
+    case.drain(300)
+    case.counts()
 
 
 def empty_window(case):
