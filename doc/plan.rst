@@ -78,12 +78,15 @@ Unit                         Function
 ============================ ===============================================
 Input port register          The acceptance register for one beat, on the
                              free-running clock. It samples ``WINDOW``
-                             with the beat. It feeds the allocator directly
-                             while the FIFO is empty.
-Input FIFO                   8 beats behind the port register, filled only
-                             while the allocator stalls. Gated clock.
+                             with the beat. While the FIFO is empty it is
+                             the offer register that the allocator reads.
+Input FIFO                   8 beats behind the offer register, filled
+                             only while the allocator stalls. A shift
+                             register with the head and the entry behind
+                             it at fixed places. Gated clock.
 Ring writer                  Packs photon lanes into 16-bit ring entries
-                             and writes one or two ring words a cycle.
+                             from the allocation register and writes one
+                             or two ring words a cycle.
 Shot table                   Entry pointer of the start of each shot still
                              in the window, and of the current shot.
 Ring replay                  Reads one ring word a cycle from the oldest
@@ -112,8 +115,8 @@ the design's cycle budget without contention.
 Edge   Update                                           Shot end
 ====== ================================================ =====================
 0      Beat written into the port register              Marker accepted
-1      Allocation register loaded from the port          Later lanes held
-       register or the FIFO head
+1      Allocation register loaded from the offer         Later lanes held
+       register (the port register or the FIFO head)
 2      Crossbar register at the channel (up to four
        updates)
 3      Queue entry (the head is visible in the next
@@ -229,8 +232,7 @@ one ring word a cycle.
 Allocator and crossbar
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The allocator sees the port register (or the FIFO head) and the replay
-word. A beat is processed in segments: each segment ends at a shot-end
+The allocator sees the offer register and the replay word. A beat is processed in segments: each segment ends at a shot-end
 marker or at the end of the beat. It grants a whole segment, or a whole
 replay word, only when every channel it names has room in its queue,
 counting the updates already in flight to it, and when no queue would
@@ -241,6 +243,14 @@ stage returns one or two credits a cycle from a register, and the
 allocator adds them to the counter in the same cycle in which it decides,
 because a credit that waits one more cycle costs about 0.15 events a cycle
 at any depth (rate study).
+
+The grant is the latest signal of the block, so it loads only the state
+that the next decision needs: the allocation register, the offer
+register, the credit thresholds, the ring room counters and the replay
+word with its demand per channel. Every outcome of the grant is formed
+before the grant is known, so the grant only selects. The rest follows
+one cycle later from registered copies: the ring writer, the movement of
+the FIFO, the shot-table flags of an eviction and the control state.
 
 The crossbar register at each channel holds up to four updates, in lane
 order.
