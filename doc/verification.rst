@@ -238,10 +238,14 @@ Run             What it checks                               Pass criterion
                 minimum length, from idle and in each AXI    ``cfg_reset``
                 cycle; random start state
 ``review``      Two beats back to back into the empty, gated Every photon counted once,
-                FIFO during a read-out stall, a source that  ``DROPPED`` stays 0
-                pauses with beats queued; W = 2 with
-                512-photon shots, the next shot waiting for
-                the replay
+                FIFO during a read-out stall, a source that  ``DROPPED`` stays 0, and
+                pauses with beats queued; W = 2 with         the model-checking cases
+                512-photon shots, the next shot waiting for  exact (``DROPPED`` of 1,076,
+                the replay; the five counterexample tests    1,084 and 1,092 in the long
+                of the model-checking document (window       shot)
+                shrink, stale shot start, long shot with
+                eviction, forwarding three behind, barrier
+                drain)
 =============== ============================================ ============================
 
 Figures

@@ -957,7 +957,76 @@ def case_review():
         case.shot(512)
     case.drain(300)
     case.counts()
+    model_counterexamples(case)
     case.write()
+
+
+def model_counterexamples(case):
+    """The counterexamples of the Murphi models, each from a core reset."""
+
+    # Window shrink: read-out 2 must be empty
+    case.reset("core", 4, "idle")
+    case.knob("ro_ready", 100)
+    case.window(2)
+    case.send(beat([photon(0, 0), END]))
+    case.drain(60)
+    case.window(3)
+    case.send(beat([END]))
+    case.drain(60)
+    case.window(2)
+    case.send(beat([END]))
+    case.drain(300)
+    case.counts()
+
+    # Stale shot start: a start that falls 1,024 entries behind live
+    case.reset("core", 4, "idle")
+    case.window(2)
+    case.shot(1024, channels=[0])
+    case.send(beat([END]))
+    case.drain(60)
+    case.window(3)
+    case.send(beat([END]))
+    case.drain(60)
+    case.shot(8)
+    case.drain(300)
+    case.counts()
+
+    # Long shot with eviction: DROPPED of 1,076, 1,084 and 1,092
+    case.reset("core", 4, "idle")
+    case.window(3)
+    case.shot(2100)
+    case.drain(300)
+    case.counts()
+    case.shot(8)
+    case.drain(300)
+    case.counts()
+    case.shot(8)
+    case.drain(300)
+    case.counts()
+
+    # Forwarding three behind: two photons on one bin with gaps of 0 to 4 beats
+    case.reset("core", 4, "idle")
+    case.window(2)
+    for gap in range(5):
+        case.send(beat([photon(0, 0)]))
+        for _ in range(gap):
+            case.send(beat([]))
+        case.send(beat([photon(0, 0), END]))
+        case.drain(60)
+    case.counts()
+
+    # Barrier drain: queue full on two words of one bank, read-out stalled
+    case.reset("core", 4, "idle")
+    case.knob("ro_ready", 0)
+    lanes = [photon(0, 8 * (index % 2) + index % 8) for index in range(40)]
+    lanes[-1] |= END
+    lanes.append(photon(0, 3))
+    case.send_lanes(lanes)
+    case.emit("WAIT 10")
+    case.knob("ro_ready", 100)
+    case.send(beat([END]))
+    case.drain(300)
+    case.counts()
 
 
 CASE_FUNCTIONS = {
