@@ -4,7 +4,7 @@ module wetzlar_hist
   import wetzlar_pkg::*;
 #(
   parameter int QUEUE_DEPTH = 10,
-  parameter int SCAN_CHAINS = 21
+  parameter int SCAN_CHAINS = 22
 ) (
   input  logic                   clk,
   input  logic                   cfg_clk,
