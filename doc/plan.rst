@@ -305,8 +305,9 @@ The port register, allocator, control, AXI slave, counters and the
 enable registers are left ungated.
 
 LVT is the main flavour, and SLVT is allowed on at most 25% of the
-cells. Every flop but the reset synchronizers is a scan flop. The chains
-are stitched by placement, at most 500 flops each.
+cells. Every flop but the reset synchronizers is a scan flop. The 9,539
+scan flops are stitched by placement into 22 chains (``SCAN_CHAINS``) of
+about 434 flops, which leaves 10% of room under the limit of 500.
 
 Timing budgets
 --------------
@@ -335,25 +336,28 @@ buffer tree of three levels.
 Sizes
 -----
 
-The first synthesis of the complete RTL at ``QUEUE_DEPTH`` 10 (``make
-synth``, hierarchical mapping before flattening) gives these counts. The
-flat netlist has 61,913 cells, or 55,537 without buffers and ties.
+The synthesis of the complete RTL at ``QUEUE_DEPTH`` 10 (``make synth``
+at the commit that set 22 scan chains, hierarchical mapping before
+flattening) gives these counts. The flat netlist has 63,352 cells, or
+56,782 without buffers and ties.
 
 ============================ ======== ======== =======
 Unit                         Cells    Flops    Macros
 ============================ ======== ======== =======
-Input port register and FIFO 4,713    813      0
-Ring, shot table and replay  13,235   1,398    4
-Allocator and control        3,258    195      0
-Channel pipeline, each       3,816    533      2
-Channel pipelines, 8         30,700   4,264    16
+Input port register and FIFO 5,329    838      0
+Ring, shot table and replay  14,633   1,518    4
+Allocator and control        4,308    220      0
+Channel pipeline, each       3,656 to 533      2
+                             3,717
+Channel pipelines, 8         29,481   4,264    16
 Read-out collector           12,981   2,599    0
-Counters and AXI slave       899      149      0
-Total                        65,702   9,422    20
+Counters and AXI slave       904      149      0
+Reset synchronizers and mux  10       4        0
+Total                        67,647   9,592    20
 ============================ ======== ======== =======
 
 The count is over the planned 50,000 at every queue depth from 4 to 16
-(57,544 at 4, 70,915 at 16, at the earlier depth-8 front end). Two units
+(57,544 at 4 and 70,915 at 16 with the first front end). Two units
 are larger than the plan assumed. The read-out collector holds the output
 register and a skid buffer of four words, because a read slot is free
 again only five edges after it is taken, and the shot table keeps 64
