@@ -248,7 +248,8 @@ Reset                 Minimum low time          What it does
                                                 slave keeps answering.
 ``cfg_rst_n`` alone   3 ``cfg_clk`` cycles      Returns ``WINDOW`` and
                                                 ``IRQ_ENABLE`` to their
-                                                defaults and drops any
+                                                defaults, keeps the counts
+                                                and drops any
                                                 AXI transfer in progress.
                                                 The AXI ready and valid
                                                 outputs are low from the

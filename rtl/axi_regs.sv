@@ -130,14 +130,19 @@ module axi_regs
     end
   end
 
-  // Flip the clear toggles. They stay out of reset, because a configuration
-  // reset alone must leave the counts as they are.
+  // Flip the clear toggles. The core ignores them while this domain is in
+  // reset, so their reset clears no count.
   always_ff @(posedge cfg_clk) begin
-    if (write_taken & (write_index == DROPPED_INDEX)) begin
-      dropped_clear_toggle <= !dropped_clear_toggle;
-    end
-    if (write_taken & (write_index == PARITY_ERRORS_INDEX)) begin
-      parity_clear_toggle <= !parity_clear_toggle;
+    if (!cfg_rst_n) begin
+      dropped_clear_toggle <= 1'b0;
+      parity_clear_toggle <= 1'b0;
+    end else begin
+      if (write_taken & (write_index == DROPPED_INDEX)) begin
+        dropped_clear_toggle <= !dropped_clear_toggle;
+      end
+      if (write_taken & (write_index == PARITY_ERRORS_INDEX)) begin
+        parity_clear_toggle <= !parity_clear_toggle;
+      end
     end
   end
 

@@ -8,6 +8,7 @@ module event_counters
   input  logic [2:0]            dropped_increment,
   input  logic [7:0][3:0]       channel_parity_errors,
   input  logic [2:0]            ring_parity_errors,
+  input  logic                  config_rst_n,
   input  logic                  dropped_clear_toggle,
   input  logic                  parity_clear_toggle,
   output logic [COUNT_BITS-1:0] dropped_count,
@@ -57,15 +58,15 @@ module event_counters
   end
 
   // Turn each clear toggle into a pulse. The seen copies follow the
-  // toggles in and out of reset, so no reset of either domain makes a
-  // pulse.
+  // toggles in and out of reset, and a configuration reset returns the
+  // toggles to 0, so the pulses are ignored while that reset is low.
   always_ff @(posedge clk) begin
     dropped_toggle_seen <= dropped_clear_toggle;
     parity_toggle_seen <= parity_clear_toggle;
   end
 
-  assign dropped_clear = dropped_clear_toggle ^ dropped_toggle_seen;
-  assign parity_clear = parity_clear_toggle ^ parity_toggle_seen;
+  assign dropped_clear = (dropped_clear_toggle ^ dropped_toggle_seen) & config_rst_n;
+  assign parity_clear = (parity_clear_toggle ^ parity_toggle_seen) & config_rst_n;
 
   // Saturate by ORing the carry out into every bit
   assign dropped_total = {1'b0, dropped_count} + (COUNT_BITS + 1)'(dropped_step);

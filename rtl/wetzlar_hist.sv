@@ -167,6 +167,7 @@ module wetzlar_hist
     .dropped_increment     (dropped_increment),
     .channel_parity_errors (channel_parity_errors),
     .ring_parity_errors    (ring_parity_errors),
+    .config_rst_n          (cfg_domain_rst_n),
     .dropped_clear_toggle  (dropped_clear_toggle),
     .parity_clear_toggle   (parity_clear_toggle),
     .dropped_count         (dropped_count),
