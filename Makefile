@@ -24,6 +24,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).synth.v
 FUNC_SDC := flow/sdc/func.sdc
 SIGNOFF_CONFIG := signoff/wetzlar_hist.toml
 CI_DIR := $(BUILD)/ci
+LAYOUT_DIR := $(BUILD)/layout
+FINAL_DIR := $(BUILD)/final
 
 STAMP := $(PYTHON3) scripts/stamp.py
 OPENROAD_RUN := $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit
@@ -39,15 +41,17 @@ export THREADS KIT_TCL DESIGN_TOP MACRO_HALO PLACE_DENSITY MIN_ROUTING_LAYER MIN
   MAX_ROUTING_LAYER DONT_USE_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all kit synth scan floorplan pdn global place ci-flow check-stages check-placed check-stage-selftest \
-  check-floorplan test test-function test-early help clean-place FORCE
+.PHONY: all kit synth scan floorplan pdn global place stitch cts route gds signoff ci-flow check-stages check-placed \
+  check-stage-selftest check-floorplan test test-function test-early help clean-place clean-layout FORCE
 
 all: place
 
 help:
-	@echo "make kit | synth | scan | floorplan | pdn | global | place | ci-flow | check-floorplan | model | test"
+	@echo "make kit | synth | scan | floorplan | pdn | global | place | stitch | cts | route | gds | signoff"
+	@echo "make ci-flow | check-floorplan | model | test"
 
 -include flow/checks.mk
+-include flow/own_checks.mk
 -include murphi/model.mk
 
 # Kit views
@@ -135,6 +139,94 @@ $(PLACE_DIR)/4_placed.odb: $(STAMP_DIR)/place
 	@grep "^place:" $(PLACE_DIR)/logs/4_placed.log
 	$(PYTHON_EXE) scripts/unit_map.py --kit $(KIT_TCL) --def $(PLACE_DIR)/4_placed.def --png $(PLACE_DIR)/4_placed.units.png
 
+# Scan chains stitched by placement, then legalized
+stitch: $(LAYOUT_DIR)/5_stitched.odb
+
+$(STAMP_DIR)/stitch: $(PLACE_DIR)/4_placed.odb flow/scan_stitch.py $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) --setting SCAN_CHAINS=$(SCAN_CHAINS) --setting SCAN_CHAIN_MAX=$(SCAN_CHAIN_MAX)
+
+$(LAYOUT_DIR)/5_stitched.odb: $(STAMP_DIR)/stitch
+	@mkdir -p $(LAYOUT_DIR)/logs
+	$(OPENROAD_PYTHON) flow/scan_stitch.py $(PLACE_DIR)/4_placed.odb $@ --chains $(SCAN_CHAINS) \
+	  --max-length $(SCAN_CHAIN_MAX) --chain-list $(LAYOUT_DIR)/scan_chains.txt --threads $(THREADS) \
+	  2>&1 | tee $(LAYOUT_DIR)/logs/5_stitched.log; test $${PIPESTATUS[0]} -eq 0
+
+# Run an OpenROAD script with its log under the layout folder
+LAYOUT_LOGGED = $(OPENROAD_RUN) -log $(LAYOUT_DIR)/logs/$(1).log $(2) > /dev/null || \
+  { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
+
+# Timing, clocks and area of one database at SS, TT and FF, each corner in a session of its own
+CORNER_REPORTS = for corner in SS TT FF; do \
+  CORNER=$$corner IN_DB=$(1) SPEF_FILE=$(2) SDC_FILE=$(FUNC_SDC) \
+    REPORT_FILE=$(LAYOUT_DIR)/reports/$(basename $(notdir $(1))).$$corner.rpt \
+    $(OPENROAD_RUN) -log $(LAYOUT_DIR)/logs/$(basename $(notdir $(1))).$$corner.log flow/report_corner.tcl > /dev/null \
+    || { tail -n 20 $(LAYOUT_DIR)/logs/$(basename $(notdir $(1))).$$corner.log; exit 1; }; \
+  grep "^report:" $(LAYOUT_DIR)/logs/$(basename $(notdir $(1))).$$corner.log; \
+done
+
+export SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_SINK_BUFFER \
+  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+  CTS_HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN DETAILED_ROUTE_ITERATIONS \
+  ROUTE_STOP_WNS
+
+CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" \
+  --setting "CTS_BUFFERS=$(CTS_BUFFERS)" --setting CTS_MACRO_BUFFER=$(CTS_MACRO_BUFFER) \
+  --setting CTS_MACRO_LEVELS=$(CTS_MACRO_LEVELS) --setting CTS_SINK_BUFFER=$(CTS_SINK_BUFFER) \
+  --setting CTS_SINK_SLEW_LIMIT=$(CTS_SINK_SLEW_LIMIT) --setting CTS_CONFIG_MUX=$(CTS_CONFIG_MUX) \
+  --setting CTS_BALANCE_BUFFER=$(CTS_BALANCE_BUFFER) --setting CTS_BALANCE_LIMIT=$(CTS_BALANCE_LIMIT) \
+  --setting CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) --setting CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
+  --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT)
+
+# Clock trees, macro clocks, balance of the two domains, then setup and hold repair
+cts: $(LAYOUT_DIR)/6_cts.odb
+
+$(STAMP_DIR)/cts: $(LAYOUT_DIR)/5_stitched.odb flow/cts.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS)
+
+$(LAYOUT_DIR)/6_cts.odb: $(STAMP_DIR)/cts
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/5_stitched.odb SDC_FILE=$(FUNC_SDC) \
+	  $(call LAYOUT_LOGGED,6_cts,flow/cts.tcl)
+	@grep "^cts:" $(LAYOUT_DIR)/logs/6_cts.log
+	@$(call CORNER_REPORTS,$@,)
+
+ROUTE_SETTINGS = --setting ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
+  --setting ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) --setting ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
+  --setting DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) --setting ROUTE_STOP_WNS=$(ROUTE_STOP_WNS)
+
+# Global route, repair, fill, detailed route, parasitics and the final netlist
+route: $(LAYOUT_DIR)/7_routed.odb
+
+$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
+
+$(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/6_cts.odb SDC_FILE=$(FUNC_SDC) \
+	  $(call LAYOUT_LOGGED,7_routed,flow/route.tcl)
+	@grep "^route:" $(LAYOUT_DIR)/logs/7_routed.log
+	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/7_routed.spef)
+
+# Layout stream and the final database
+gds: $(FINAL_DIR)/wetzlar_hist.gds
+
+$(STAMP_DIR)/gds: $(LAYOUT_DIR)/7_routed.odb flow/stream_gds.py $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(FINAL_DIR)/wetzlar_hist.gds: $(STAMP_DIR)/gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(LAYOUT_DIR)/7_routed.odb $(FINAL_DIR)/wetzlar_hist.odb
+	cp $(LAYOUT_DIR)/7_routed.v $(FINAL_DIR)/wetzlar_hist.v
+	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/7_routed.def --top $(DESIGN_TOP) --out $@ \
+	  2>&1 | tee $(LAYOUT_DIR)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
+
+# Sign-off run and the project's own checks; both run, and either fails the target
+signoff: $(FINAL_DIR)/wetzlar_hist.gds
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # Checks on every saved database through global placement
 CHECK_STAGE = STAGE_CHECKS="$(2)" CHECK_DB=$(1) SDC_FILE=$(FUNC_SDC) CHECK_DIR=$(CHECK_DIR)/$(basename $(notdir $(1))) \
   $(OPENROAD_RUN) -log $(CHECK_DIR)/$(basename $(notdir $(1))).log flow/check_stage.tcl > /dev/null; \
@@ -191,6 +283,9 @@ test:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR) $(FINAL_DIR) $(STAMP_DIR)/stitch $(STAMP_DIR)/cts $(STAMP_DIR)/route $(STAMP_DIR)/gds
 
 clean-place:
 	rm -rf $(PLACE_DIR) $(STAMP_DIR)/scan $(STAMP_DIR)/floorplan $(STAMP_DIR)/pdn $(STAMP_DIR)/global $(STAMP_DIR)/place

@@ -1,0 +1,300 @@
+# Clock trees of wetzlar_hist
+
+set_thread_count $::env(THREADS)
+source $::env(KIT_TCL)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+set step_start [clock seconds]
+proc step_done {name} {
+  global step_start
+  puts "cts: $name took [expr {[clock seconds] - $step_start}] s"
+  set step_start [clock seconds]
+}
+
+proc slack_summary {title} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  puts [format "cts: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $title $setup \
+    [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min]]
+}
+
+# Read the slow and fast views, so that repair sees setup at SS and hold at FF
+define_corners ss ff
+foreach lib [concat $KIT_LIB_SS_LVT $KIT_LIB_SS_SLVT $KIT_MACRO_LIB] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $KIT_LIB_FF_LVT $KIT_LIB_FF_SLVT $KIT_MACRO_LIB] {
+  read_liberty -corner ff $lib
+}
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Read the functional constraints with ideal clocks
+set ::clock_tree_built 0
+set ::test_inputs_free 0
+read_sdc $::env(SDC_FILE)
+
+# Set the wire RC, with the clock estimated on M5 as it is routed high
+source [lindex $KIT_SET_RC_TCL 0]
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Repair the new scan nets and ports before the tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+step_done "scan net repair"
+
+# Take the macros' clock pins off their nets. The tree builder would put them on a
+# macro tree of their own, clocked far ahead of the registers around them.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  foreach lib_pin [get_lib_pins -of_objects [lindex [get_lib_cells */[$master getName]] 0]] {
+    if {![get_property $lib_pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_name $lib_pin]]
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend macro_clocks [list $inst $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
+
+# Build the trees
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+step_done "clock tree synthesis"
+
+# Hang each macro clock pin on the register tree of its own clock net. A buffer of its own is
+# driven from CTS_MACRO_LEVELS above the leaf buffer nearest to the pin, so that the macro
+# is clocked ahead of the registers that drive it and its inputs need fewer hold buffers.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc leaf_drivers {root} {
+  set drivers {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set register_loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+        # Dummy loads have no output net
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend nets $output
+        }
+      } else {
+        incr register_loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$register_loads && $driver ne "NULL" && [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      lappend drivers [$driver getInst]
+    }
+  }
+  return $drivers
+}
+
+set macro_buffer_master [[ord::get_db] findMaster $::env(CTS_MACRO_BUFFER)]
+set count 0
+set report [open $report_dir/6_cts.macro_clocks.rpt w]
+puts $report "# macro pin clock_net tap_net levels_above_leaf"
+foreach entry $macro_clocks {
+  lassign $entry inst iterm net_name
+  set root [$block findNet $net_name]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Find the leaf buffer nearest to the clock pin
+  set nearest NULL
+  set best 1e18
+  foreach leaf [leaf_drivers $root] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+
+  # Climb from it towards the root
+  set tap $root
+  set levels 0
+  if {$nearest ne "NULL"} {
+    set tap [[$nearest findITerm A] getNet]
+    set levels 1
+    while {$levels < $::env(CTS_MACRO_LEVELS)} {
+      set driver [driver_of $tap]
+      if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set tap [[[$driver getInst] findITerm A] getNet]
+      incr levels
+    }
+  }
+
+  # Drive each pin from a buffer of its own, since a macro clock pin loads 25 fF
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_buffer_$count]
+  set net [odb::dbNet_create $block macro_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts $report "[$inst getName] [[$iterm getMTerm] getName] $net_name [$tap getName] $levels"
+  incr count
+}
+close $report
+global_connect
+detailed_placement
+estimate_parasitics -placement
+puts "cts: $count macro clock buffers added"
+write_db $layout_dir/6_cts_tree.odb
+step_done "macro clocks"
+
+# Buffer the register clock pins whose slew is over the limit. The tree builder hangs a few
+# outlying registers straight on a branch net, with a long wire.
+set slow_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[get_property [$pin instance] is_memory]} {
+    continue
+  }
+  if {[get_property $pin slew_max] > $::env(CTS_SINK_SLEW_LIMIT)} {
+    lappend slow_pins $pin
+  }
+}
+set count 0
+foreach pin $slow_pins {
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [[$iterm getInst] getBBox]
+  insert_buffer -buffer_cell $::env(CTS_SINK_BUFFER) -load_pins [get_full_name $pin] \
+    -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+    -buffer_name clock_sink_buffer_$count -net_name clock_sink_$count
+  incr count
+}
+if {$count} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $count register clock pins over $::env(CTS_SINK_SLEW_LIMIT) ps of slew at SS got a buffer of their own"
+step_done "clock pin slew"
+
+# Propagate the clocks and read the constraints again, so that the port budgets
+# count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+slack_summary "after the tree"
+
+# Balance the configuration tree against the core tree with buffers behind the test
+# clock mux, which both modes pass, so that the domains stay aligned in shift too
+proc mean_latencies {corner} {
+  set means {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    set values {}
+    dict for {pin corners} $pins {
+      lappend values [dict get $corners $corner]
+    }
+    dict set means $clock [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $means
+}
+
+proc add_delay_buffers {mux count first} {
+  global dbu
+  set box [$mux getBBox]
+  for {set index $first} {$index < $first + $count} {incr index} {
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [[[$mux findITerm Y] getNet] getName] \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name config_clock_delay_$index -net_name config_clock_delay_$index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set mux [$block findInst $::env(CTS_CONFIG_MUX)]
+if {$mux eq "NULL"} {
+  error "cts: no clock mux $::env(CTS_CONFIG_MUX)"
+}
+set means [mean_latencies ss]
+set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
+puts [format "cts: mean latency at SS before balancing, core_clk %.1f ps, cfg_clk %.1f ps" \
+  [dict get $means core_clk] [dict get $means cfg_clk]]
+
+# Add two buffers one at a time and take the second one's delay, since the first also unloads
+# the mux. Then add the rest short of the gap in one go, and finish one at a time.
+set inserted 0
+set step 0.0
+while {$gap > $step / 2 && $inserted < $::env(CTS_BALANCE_LIMIT)} {
+  if {$inserted == 2} {
+    set count [expr {min(int(floor($gap / $step)) - 1, $::env(CTS_BALANCE_LIMIT) - $inserted)}]
+  } else {
+    set count 1
+  }
+  if {$count < 1} {
+    set count 1
+  }
+  add_delay_buffers $mux $count $inserted
+  incr inserted $count
+  set before [dict get $means cfg_clk]
+  set means [mean_latencies ss]
+  if {$count == 1} {
+    set step [expr {max([dict get $means cfg_clk] - $before, 1.0)}]
+  }
+  set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
+  puts [format "cts: %d delay buffers, cfg_clk %.1f ps behind core_clk" $inserted $gap]
+}
+puts [format "cts: %d delay buffers on the configuration clock, mean latency at SS core_clk %.1f ps, cfg_clk %.1f ps" \
+  $inserted [dict get $means core_clk] [dict get $means cfg_clk]]
+step_done "clock balance"
+
+# Repair setup at SS and hold at both corners
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
+slack_summary "after setup repair"
+
+# Free scan_en for hold repair, so that the shift paths (QN to SI) get their hold buffers too.
+# Setup is left to scan_en's case analysis, since its fan-out tree is timed at the scan clock.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+set_case_analysis 0 [get_ports scan_en]
+slack_summary "after hold repair"
+step_done "timing repair"
+
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+slack_summary "after detailed placement"
+step_done "detailed placement"
+
+write_db $layout_dir/6_cts.odb
+write_def $layout_dir/6_cts.def
+tee -file $report_dir/6_cts.area.rpt -quiet {report_design_area}
+tee -file $report_dir/6_cts.area.rpt -append -quiet {report_cell_usage}
