@@ -13,6 +13,10 @@ First placement, depth 8        (earlier  placement   -154.0   -222,237   \-    
                                 end)
 Second placement, depth 8       2d50dd7   placement   +10.9    0          \-     0         \-    13,062
 Placement, depth 10             c905f28   placement   +9.6     0          \-     0         \-    13,413
+Placement, registered grant     98eb51d   placement   +41.0    0          \-     0         \-    13,597
+First routed run                0a91767   routing     -8.9     -43.6      -12.0  0         0     14,197
+                                and
+                                14903f5
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -22,3 +26,8 @@ records:
   choice of returning credits in the cycle of their pop.
 * ``trial_placement.rst``: the first placements, the front end's logic
   depth and its fix.
+* ``first_route.rst``: the first clock tree and routing, with its setup
+  and hold misses and their causes.
+
+The DRC column counts the router's own violations. The kit's DRC deck has
+not been run yet.
