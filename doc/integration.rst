@@ -67,7 +67,9 @@ Hand-off views
 
 The hand-off views are the GDS, the final netlist, a LEF abstract, a
 Liberty timing model for each corner, the extracted parasitics, the SDC
-of each mode and the pin order. At this state of the repository the flow
-ends at placement, so only the pin order (``build/place/pin_order.txt``,
-written by ``make floorplan``) is produced. The other views come with the
-routed flow.
+of each mode and the pin order. ``make gds`` writes the GDS, the routed
+database and the final netlist under ``build/final/``, the parasitics
+(``build/layout/7_routed.spef``) and the pin order
+(``build/place/pin_order.txt``). The LEF abstract and the Liberty models
+are not written yet, and the routed design does not yet meet timing, so
+no view is released.

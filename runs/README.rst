@@ -14,6 +14,7 @@ First placement, depth 8        (earlier  placement   -154.0   -222,237   \-    
 Second placement, depth 8       2d50dd7   placement   +10.9    0          \-     0         \-    13,062
 Placement, depth 10             c905f28   placement   +9.6     0          \-     0         \-    13,413
 Placement, registered grant     98eb51d   placement   +41.0    0          \-     0         \-    13,597
+Placement, CI run               14903f5   placement   +33.7    0          \-     0         \-    13,670
 First routed run                0a91767   routing     -8.9     -43.6      -12.0  0         0     14,197
                                 and
                                 14903f5

@@ -11,7 +11,7 @@ for the event ring.
 
 ![Placed block, flops coloured by unit](doc/images/placed_units.png)
 
-The picture shows the placed block of commit `c905f28` (`make place`,
+The picture shows the placed block of commit `14903f5` (`make place`,
 drawn by `scripts/unit_map.py`): histogram macros in facing pairs along
 the north and south edges with each channel's logic between them, the
 ring macros in the middle band, the input FIFO (orange) at the west
@@ -19,28 +19,37 @@ edge, the ring logic (red), the channels (green and cyan) and the
 read-out collector (blue) at the east edge.
 
 **Status.** The RTL, testbench, reference model, Murphi models and the
-flow through placement are in place. The block is not signed off: clock
-tree, routing, GDS and the full sign-off run are not built yet, and the
-RTL is not frozen.
+flow are in place, and the flow reaches a routed GDS. The block is not
+signed off: no full sign-off run has been made yet, the first routed run
+misses setup by 8.9 ps at SS and hold by 12 ps at FF, the idle power
+ratio estimated at placement is over its limit, and the RTL is not
+frozen. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
+The function and placement figures come from the CI run (`make test`,
+8 threads) on commit `14903f5`. The routed figures come from the first
+routed run (`runs/first_route.rst`).
+
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, SS, func | WNS +9.6 ps, TNS 0 after placement, ideal clocks | `make place` at `c905f28` |
-| Update latency at most 9 cycles | 8 cycles | bench `latency`, `signoff run --only bench` at `c905f28` |
+| Core clock 943 ps, SS, func | WNS +33.7 ps, TNS 0 after placement (ideal clocks); -8.9 ps, TNS -43.6 ps after routing | CI at `14903f5`; first routed run |
+| Hold at FF, 8 ps uncertainty | -12.0 ps after routing (23 endpoints) | first routed run |
+| Update latency at most 9 cycles | 8 cycles | bench `latency`, CI at `14903f5` |
 | First read-out word at most 13 cycles after the shot end | 12 cycles | same |
-| Three events per cycle sustained | 3,153 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
-| One channel alone retires one update per cycle | 1,009.7 updates per 1,000 cycles | bench `one_channel`, same |
-| About 50,000 cells | 61,913 cells (55,537 without buffers and ties) | `make synth` at `c905f28` |
-| Utilization 52%, outline 1.5:1 | 51.9% at the floorplan, die 200.88 x 133.92 um | `make place` at `c905f28` |
-| Signals on M1 to M7, M8 and M9 for power | global route on M2 to M7, no overflow | same |
-| SLVT at most 25% of cells | 6.1% | same |
-| Scan chains of at most 500 flops | not stitched yet (21 chains planned, about 447 flops each) | `make synth` at `c905f28` |
-| No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | `make place` at `c905f28` |
-| Idle standard-cell power at most 15% of full load | not measured yet | |
+| Three events per cycle sustained | 3,150 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
+| One channel alone retires one update per cycle | 1,010 updates per 1,000 cycles | bench `one_channel`, same |
+| Coverage 90% of lines and branches | 100% lines, 99.2% branches | CI at `14903f5` |
+| Mutants: 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | same |
+| About 50,000 cells | 64,233 cells (57,626 without buffers and ties) | CI at `14903f5` |
+| Utilization 52%, outline 1.5:1 | 52.2% at the floorplan, die 202.50 x 135.00 um | CI at `14903f5` |
+| Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no overflow, no router violation | first routed run |
+| SLVT at most 25% of cells | 6.7% of placed cells | CI at `14903f5` (placement area report) |
+| Scan chains of at most 500 flops | 22 chains, 433 to 451 flops | first routed run |
+| No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI at `14903f5` |
+| No control output unknown after reset (four-state) | none unknown | `make own-xcheck` on the netlist of `00a1f23` |
+| Idle standard-cell power at most 15% of full load | 20.3%, estimated at placement with ideal clocks | `make own-idle-power` on the placed database of `0a91767` |
 | Static IR drop at most 3% per rail | not measured yet | |
-| Setup and hold at every corner, routed | not run yet | |
 
 At `QUEUE_DEPTH` 8, the depth of the original plan, the workload run
 gives 2,932 events per 1,000 cycles, below the three events per cycle
@@ -62,6 +71,9 @@ project's sign-off command. `rumur` (Debian package) is needed for
 | `make test` | What CI runs: the sign-off function checks, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
 | `make synth` | Synthesis and the cell count by unit |
 | `make place` | Scan flop swap, floorplan, power grid, placement and reports |
+| `make gds` | Scan stitching, clock trees, routing, extraction and the GDS |
+| `make signoff` | Everything to the GDS, then `signoff run` and the project's own checks |
+| `make own-checks-selftest` | The project's own checks on bad inputs, each of which must fail |
 | `make model` | The two Murphi models and their fault variants (not in CI) |
 | `python3 -m pytest model` | The reference model's tests |
 | `python3 tests/gen_cases.py` | Regenerates the bench's case files from the reference model |
