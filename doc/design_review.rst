@@ -1,11 +1,10 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each row below is a
-fault that they showed with a failing case, the fix that the plan now
-carries, and the test or run that covers it. Rows R1 to R10 come from the
-first review, rows S1 to S3 from a second reading of the plan.
+The plan was reviewed before design work against the requirements alone.
+Each row below is a fault shown with a failing case, the fix that the
+plan now carries, and the test or run that covers it. Rows R1 to R10 come
+from the first review, rows S1 to S3 from a second reading of the plan.
 
 .. list-table::
    :header-rows: 1
