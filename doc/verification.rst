@@ -50,7 +50,10 @@ Resets
 
 A reset falls at a random point inside a ``clk`` cycle, or at a given
 eighth of the ``cfg_clk`` period, and stays low for a given number of
-cycles of its own clock (3 is the minimum of the interface). From the
+cycles of its own clock. The interface's minimum is 4 ``clk`` cycles for
+``rst_n`` and 3 ``cfg_clk`` cycles for ``cfg_rst_n``. The runs use those
+lengths, random lengths from 3 to 12, and 3 ``clk`` cycles for ``rst_n``,
+one less than its minimum. From the
 instant, the bench works out the edges at which the block must enter and
 leave reset and checks the outputs there:
 
