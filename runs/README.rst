@@ -18,6 +18,9 @@ Placement, CI run               14903f5   placement   +33.7    0          \-    
 First routed run                0a91767   routing     -8.9     -43.6      -12.0  0         0     14,197
                                 and
                                 14903f5
+Second routed run               14903f5   routing     +27.7    0          +3.8   0         0     \-
+                                with 3
+                                settings
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -29,6 +32,8 @@ records:
   depth and its fix.
 * ``first_route.rst``: the first clock tree and routing, with its setup
   and hold misses and their causes.
+* ``second_route.rst``: the second routed run, with the hold and setup
+  margins and the macro clock level that met setup and hold.
 
 The DRC column counts the router's own violations. The kit's DRC deck has
 not been run yet.

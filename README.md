@@ -19,22 +19,24 @@ edge, the ring logic (red), the channels (green and cyan) and the
 read-out collector (blue) at the east edge.
 
 **Status.** The RTL, testbench, reference model, Murphi models and the
-flow are in place, and the flow reaches a routed GDS. The block is not
-signed off: no full sign-off run has been made yet, the first routed run
-misses setup by 8.9 ps at SS and hold by 12 ps at FF, the idle power
-ratio estimated at placement is over its limit, and the RTL is not
-frozen. Open items stand in `signoff/pending`.
+flow are in place, and the flow reaches a routed GDS that meets setup
+and hold at SS, TT and FF in the flow's own reports. The block is not
+signed off: no full sign-off run has been made yet, the port registers
+are up to 67 ps off the mean clock arrival, the idle power ratio
+estimated at placement is over its limit, and the RTL is not frozen.
+Open items stand in `signoff/pending`.
 
 ## Targets and results
 
 The function and placement figures come from the CI run (`make test`,
-8 threads) on commit `14903f5`. The routed figures come from the first
-routed run (`runs/first_route.rst`).
+8 threads) on commit `14903f5`. The routed figures come from the second
+routed run (`runs/second_route.rst`), made on the same commit with the
+settings that are now the defaults.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, SS, func | WNS +33.7 ps, TNS 0 after placement (ideal clocks); -8.9 ps, TNS -43.6 ps after routing | CI at `14903f5`; first routed run |
-| Hold at FF, 8 ps uncertainty | -12.0 ps after routing (23 endpoints) | first routed run |
+| Core clock 943 ps, SS, func | WNS +33.7 ps, TNS 0 after placement (ideal clocks); +27.7 ps, TNS 0 after routing | CI at `14903f5`; second routed run |
+| Hold at FF, 8 ps uncertainty | +3.8 ps after routing (+2.1 ps at SS) | second routed run |
 | Update latency at most 9 cycles | 8 cycles | bench `latency`, CI at `14903f5` |
 | First read-out word at most 13 cycles after the shot end | 12 cycles | same |
 | Three events per cycle sustained | 3,150 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
@@ -43,9 +45,10 @@ routed run (`runs/first_route.rst`).
 | Mutants: 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | same |
 | About 50,000 cells | 64,233 cells (57,626 without buffers and ties) | CI at `14903f5` |
 | Utilization 52%, outline 1.5:1 | 52.2% at the floorplan, die 202.50 x 135.00 um | CI at `14903f5` |
-| Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no overflow, no router violation | first routed run |
+| Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no overflow, no router violation | second routed run |
 | SLVT at most 25% of cells | 6.7% of placed cells | CI at `14903f5` (placement area report) |
 | Scan chains of at most 500 flops | 22 chains, 433 to 451 flops | first routed run |
+| Port registers within 5% of the period of the mean clock arrival | 67.4 ps at SS (limit 47 ps) | second routed run |
 | No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI at `14903f5` |
 | No control output unknown after reset (four-state) | none unknown | `make own-xcheck` on the netlist of `00a1f23` |
 | Idle standard-cell power at most 15% of full load | 20.3%, estimated at placement with ideal clocks | `make own-idle-power` on the placed database of `0a91767` |
