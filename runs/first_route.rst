@@ -41,6 +41,20 @@ grew from 13,597 um2 at placement to 14,197 um2, with 784 hold buffers.
 The 22 chains are 433 to 451 flops long, and the 73 configuration flops
 form a chain of their own.
 
+Run times at 6 threads:
+
+=========================== ==========
+Stage                       Time
+=========================== ==========
+Scan stitching              15 s
+Clock trees and repair      about 10 min
+Global route                32 s
+Repair at global route      118 s
+Detailed route              1,783 s
+Extraction                  57 s
+GDS stream                  about 2 min
+=========================== ==========
+
 Causes
 ------
 
