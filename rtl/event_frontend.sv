@@ -39,6 +39,7 @@ module event_frontend
   logic                   replay_enable;
   logic                   depart;
   logic                   rule;
+  logic                   shots_soon;
   logic [WINDOW_BITS-1:0] lookup_window;
 
   logic [4:0]             live_room;
@@ -129,6 +130,7 @@ module event_frontend
     .lane_entry      (lane_entry[3:0]),
     .depart          (depart),
     .rule            (rule),
+    .shots_soon      (shots_soon),
     .lookup_window   (lookup_window),
     .beat_soon       (beat_soon),
     .live_room       (live_room),
@@ -156,6 +158,7 @@ module event_frontend
     .replay_enable  (replay_enable),
     .depart         (depart),
     .rule           (rule),
+    .shots_soon     (shots_soon),
     .lookup_window  (lookup_window),
     .sweep_start    (sweep_start)
   );

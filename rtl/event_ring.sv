@@ -21,6 +21,7 @@ module event_ring
   // Window rule
   input  logic                   depart,
   input  logic                   rule,
+  input  logic                   shots_soon,
   input  logic [WINDOW_BITS-1:0] lookup_window,
   input  logic                   beat_soon,
 
@@ -177,10 +178,12 @@ module event_ring
   shot_table u_shots (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .head        (head),
     .evict_is    (evict_is),
     .depart      (depart),
     .rule        (rule),
+    .shots_soon  (shots_soon),
     .lookup_window (lookup_window),
     .move        (move),
     .target      (target)

@@ -16,6 +16,7 @@ module hist_control
   output logic                     replay_enable,
   output logic                     depart,
   output logic                     rule,
+  output logic                     shots_soon,
   output logic [WINDOW_BITS-1:0]   lookup_window,
   output logic                     sweep_start
 );
@@ -52,6 +53,10 @@ module hist_control
   assign depart = state_depart;
   assign rule = state_sweep && sweep_done;
   assign marker_granted = state_run && segment_grant && segment_marker;
+
+  // A depart can come at the next edge only after a marker's grant, and a
+  // rule only from drain or sweep, so the shot table's gate opens for these
+  assign shots_soon = marker_granted || state_drain || state_sweep;
 
   // Run, move live for the window, drain, sweep, then run again
   always_ff @(posedge clk) begin

@@ -5,10 +5,12 @@ module shot_table
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic [RING_PTR_BITS-1:0] head,
   input  logic [4:0]               evict_is,
   input  logic                     depart,
   input  logic                     rule,
+  input  logic                     shots_soon,
   input  logic [WINDOW_BITS-1:0]   lookup_window,
   output logic                     move,
   output logic [RING_PTR_BITS-1:0] target
@@ -39,6 +41,8 @@ module shot_table
   logic [RING_PTR_BITS-3:0]            live_word_next;
   logic [SHOTS-1:0]                    passed;
   logic [SHOTS-1:0]                    older;
+  logic                                gate_enable;
+  logic                                shot_clk;
 
   // Look up the oldest start that the window keeps one cycle ahead. An
   // eviction at the marker's grant can pass that start; the registered copy
@@ -104,8 +108,29 @@ module shot_table
     end
   end
 
-  // Shift in the new shot after a marker, and set the passed starts to live
+  // Gate the clock of the entries. They change only at a depart, at a rule
+  // (which moves live) or when an eviction of the last cycle passed a start
+  // (passed_count not zero). The control raises shots_soon one cycle ahead of
+  // every depart and rule, and an eviction now gives a count at the next
+  // edge, so the registered enable is high at each edge where an entry can
+  // change, and held high in reset so that the entries clear.
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_enable <= 1'b1;
+    end else begin
+      gate_enable <= shots_soon || (|evict_is[4:1]);
+    end
+  end
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (shot_clk)
+  );
+
+  // Shift in the new shot after a marker, and set the passed starts to live
+  always_ff @(posedge shot_clk) begin
     if (!rst_n) begin
       start <= '0;
     end else if (depart) begin
@@ -113,7 +138,7 @@ module shot_table
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shot_clk) begin
     if (!rst_n) begin
       at_live <= '0;
     end else if (depart) begin
