@@ -165,8 +165,10 @@ CORNER_REPORTS = for corner in SS TT FF; do \
 done
 
 export SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_SINK_BUFFER \
-  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
-  CTS_HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN DETAILED_ROUTE_ITERATIONS \
+  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_PORT_OFFSET CTS_PORT_RADIUS \
+  CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
+  CTS_HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
+  DETAILED_ROUTE_ITERATIONS \
   ROUTE_STOP_WNS
 
 CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER)" \
@@ -175,7 +177,8 @@ CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BU
   --setting CTS_SINK_SLEW_LIMIT=$(CTS_SINK_SLEW_LIMIT) --setting CTS_CONFIG_MUX=$(CTS_CONFIG_MUX) \
   --setting CTS_BALANCE_BUFFER=$(CTS_BALANCE_BUFFER) --setting CTS_BALANCE_LIMIT=$(CTS_BALANCE_LIMIT) \
   --setting CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) --setting CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
-  --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT)
+  --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT) --setting CTS_PORT_OFFSET=$(CTS_PORT_OFFSET) \
+  --setting CTS_PORT_RADIUS=$(CTS_PORT_RADIUS)
 
 # Clock trees, macro clocks, balance of the two domains, then setup and hold repair
 cts: $(LAYOUT_DIR)/6_cts.odb
@@ -192,7 +195,8 @@ $(LAYOUT_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 
 ROUTE_SETTINGS = --setting ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
   --setting ROUTE_HOLD_MARGIN=$(ROUTE_HOLD_MARGIN) --setting ROUTE_SETUP_MARGIN=$(ROUTE_SETUP_MARGIN) \
-  --setting DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) --setting ROUTE_STOP_WNS=$(ROUTE_STOP_WNS)
+  --setting DETAILED_ROUTE_ITERATIONS=$(DETAILED_ROUTE_ITERATIONS) --setting ROUTE_STOP_WNS=$(ROUTE_STOP_WNS) \
+  --setting ROUTE_SLEW_MARGIN=$(ROUTE_SLEW_MARGIN) --setting ROUTE_CAP_MARGIN=$(ROUTE_CAP_MARGIN)
 
 # Global route, repair, fill, detailed route, parasitics and the final netlist
 route: $(LAYOUT_DIR)/7_routed.odb
@@ -223,7 +227,7 @@ $(FINAL_DIR)/wetzlar_hist.gds: $(STAMP_DIR)/gds
 # Sign-off run and the project's own checks; both run, and either fails the target
 signoff: $(FINAL_DIR)/wetzlar_hist.gds
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -263,10 +267,10 @@ check-floorplan: $(PLACE_DIR)/4_placed.odb
 
 # Continuous integration
 test-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/signoff-function
 
 test-early: $(PLACE_DIR)/3_gpl.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(PLACE_DIR)/3_gpl.odb --out $(CI_DIR)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --early $(PLACE_DIR)/3_gpl.odb --out $(CI_DIR)/signoff-early
 
 TEST_STEPS := test-function ci-flow test-early check-placed check-floorplan check-stage-selftest \
   check-withdrawn-selftest
