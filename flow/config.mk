@@ -32,6 +32,9 @@ CTS_SINK_SLEW_LIMIT ?= 65
 CTS_CONFIG_MUX ?= u_clk_mux.u_mux
 CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 CTS_BALANCE_LIMIT ?= 40
+# Port registers further than this from the mean arrival at SS move to a nearby tap (ps, um)
+CTS_PORT_OFFSET ?= 25
+CTS_PORT_RADIUS ?= 40
 CTS_SETUP_MARGIN ?= 10
 CTS_HOLD_MARGIN ?= 10
 CTS_HOLD_BUFFER_PERCENT ?= 20
@@ -40,5 +43,8 @@ CTS_HOLD_BUFFER_PERCENT ?= 20
 ROUTE_LAYER_ADJUSTMENT ?= 0.25
 ROUTE_HOLD_MARGIN ?= 15
 ROUTE_SETUP_MARGIN ?= 10
+# Percent of the Liberty slew and capacitance limits kept free at global route
+ROUTE_SLEW_MARGIN ?= 20
+ROUTE_CAP_MARGIN ?= 20
 DETAILED_ROUTE_ITERATIONS ?= 64
 ROUTE_STOP_WNS ?= -100

@@ -72,10 +72,35 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_clocks] macro clock pins taken off the tree"
 
+# Take the test clock mux's clk input off the core net. The tree builder would put the
+# configuration domain behind it on the core tree in shift mode, delayed to the core's
+# latency before the balance buffers behind the mux add theirs again. Hung on the clk port's
+# net after the tree, it sees the same arrival as the cfg_clk input in func mode.
+set mux [$block findInst $::env(CTS_CONFIG_MUX)]
+if {$mux eq "NULL"} {
+  error "cts: no clock mux $::env(CTS_CONFIG_MUX)"
+}
+set clk_net [[$block findBTerm clk] getNet]
+set mux_test_clock {}
+foreach iterm [$mux getITerms] {
+  if {[$iterm getNet] eq $clk_net} {
+    lappend mux_test_clock $iterm
+    $iterm disconnect
+  }
+}
+if {[llength $mux_test_clock] != 1} {
+  error "cts: [llength $mux_test_clock] pins of $::env(CTS_CONFIG_MUX) on the clk net, one expected"
+}
+
 # Build the trees
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 step_done "clock tree synthesis"
+
+# The test clock mux's clk input back on the port's net, ahead of the root buffer
+set clk_net [[$block findBTerm clk] getNet]
+[lindex $mux_test_clock 0] connect $clk_net
+puts "cts: $::env(CTS_CONFIG_MUX)/[[[lindex $mux_test_clock 0] getMTerm] getName] on the clk port's net [$clk_net getName]"
 
 # Hang each macro clock pin on the register tree of its own clock net. A buffer of its own is
 # driven from CTS_MACRO_LEVELS above the leaf buffer nearest to the pin, so that the macro
@@ -238,10 +263,6 @@ proc add_delay_buffers {mux count first} {
   estimate_parasitics -placement
 }
 
-set mux [$block findInst $::env(CTS_CONFIG_MUX)]
-if {$mux eq "NULL"} {
-  error "cts: no clock mux $::env(CTS_CONFIG_MUX)"
-}
 set means [mean_latencies ss]
 set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
 puts [format "cts: mean latency at SS before balancing, core_clk %.1f ps, cfg_clk %.1f ps" \
@@ -273,6 +294,172 @@ while {$gap > $step / 2 && $inserted < $::env(CTS_BALANCE_LIMIT)} {
 puts [format "cts: %d delay buffers on the configuration clock, mean latency at SS core_clk %.1f ps, cfg_clk %.1f ps" \
   $inserted [dict get $means core_clk] [dict get $means cfg_clk]]
 step_done "clock balance"
+
+# Bring the registers on port paths to the mean arrival of their clock. Port budgets count from
+# that mean, and the specification holds each such register within 5% of the period of it at
+# every corner. A register further off than CTS_PORT_OFFSET at SS is moved to the clock net
+# nearby, behind the same gate, whose driver arrives closest to the mean less the register's
+# own wire and pin delay. Chain ends count, since scan_in and scan_out are ports in func.
+proc clock_driver_inst {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  return NULL
+}
+
+# The net above the buffers: a gate's or the mux's output, or the port's net
+proc clock_root_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set inst [clock_driver_inst $net]
+    if {$inst eq "NULL"} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "cts: clock net [$net getName] does not end within 100 buffers"
+}
+
+proc rise_arrival_ss {pin} {
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk ss]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times core_clk ss]]
+}
+
+proc port_registers {} {
+  set skipped [get_ports {test_mode scan_en rst_n cfg_rst_n clk cfg_clk}]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[lsearch -exact $skipped $port] < 0} {
+      lappend inputs $port
+    }
+  }
+  set found {}
+  foreach path_end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {[$pin instance] ne "NULL"} {
+      dict set found [get_full_name [$pin instance]] 1
+    }
+  }
+  return [dict keys $found]
+}
+
+# Clock pins of the port registers on core_clk, with their SS arrival
+proc port_register_pins {} {
+  set pins {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies core_clk]} {
+    return {}
+  }
+  set core [dict get $latencies core_clk]
+  foreach name [port_registers] {
+    set inst [get_cells $name]
+    foreach pin [get_pins -of_objects $inst] {
+      if {[dict exists $core $pin]} {
+        dict set pins $pin [sta::time_sta_ui [dict get $core $pin ss]]
+      }
+    }
+  }
+  return $pins
+}
+
+set mean [dict get [mean_latencies ss] core_clk]
+set limit $::env(CTS_PORT_OFFSET)
+set radius [expr {$::env(CTS_PORT_RADIUS) * $dbu}]
+
+# Candidate taps: every net driven by a clock buffer, with its root and its driver's arrival
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set arrival [rise_arrival_ss [get_pins [$inst getName]/Y]]
+  if {$arrival eq ""} {
+    continue
+  }
+  lappend taps [list $net [clock_root_of $net] $arrival [$inst getLocation]]
+}
+puts "cts: [llength $taps] clock buffer nets as taps for the port registers"
+
+set report [open $report_dir/6_cts.port_registers.rpt w]
+puts $report "# register offset_ps_before tap_net expected_offset_ps"
+set moved 0
+set pins [port_register_pins]
+puts [format "cts: %d port register clock pins on core_clk, mean arrival at SS %.1f ps" [dict size $pins] $mean]
+dict for {pin arrival} $pins {
+  set offset [expr {$arrival - $mean}]
+  if {abs($offset) <= $limit} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set root [clock_root_of $net]
+  set own [clock_driver_inst $net]
+  if {$own eq "NULL"} {
+    puts $report "[get_full_name $pin] [format %.1f $offset] none unchanged"
+    continue
+  }
+  # Wire and pin delay from the present driver, kept at the new tap
+  set wire [expr {$arrival - [rise_arrival_ss [get_pins [$own getName]/Y]]}]
+  set box [[$iterm getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  set best ""
+  set best_error [expr {abs($offset)}]
+  foreach tap $taps {
+    lassign $tap tap_net tap_root tap_arrival location
+    if {$tap_root ne $root || $tap_net eq $net} {
+      continue
+    }
+    lassign $location tx ty
+    if {abs($tx - $x) + abs($ty - $y) > $radius} {
+      continue
+    }
+    set error [expr {abs($tap_arrival + $wire - $mean)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $tap_net
+    }
+  }
+  if {$best eq ""} {
+    puts $report "[get_full_name $pin] [format %.1f $offset] none unchanged"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts $report "[get_full_name $pin] [format %.1f $offset] [$best getName] [format %.1f $best_error]"
+  incr moved
+}
+estimate_parasitics -placement
+set worst 0.0
+set worst_pin ""
+set mean [dict get [mean_latencies ss] core_clk]
+dict for {pin arrival} [port_register_pins] {
+  if {abs($arrival - $mean) > abs($worst)} {
+    set worst [expr {$arrival - $mean}]
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts $report [format "# after: worst offset %.1f ps at %s" $worst $worst_pin]
+close $report
+puts [format "cts: %d port registers moved to another tap; worst offset at SS now %.1f ps at %s" $moved $worst $worst_pin]
+step_done "port registers"
 
 # Repair setup at SS and hold at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100

@@ -53,7 +53,9 @@ step_done "global route"
 estimate_parasitics -global_routing
 slack_summary "after global route"
 global_route -start_incremental
-repair_design
+# Margins on the Liberty slew and capacitance limits, since extraction after detailed routing
+# reads longer wires than the global route's estimate (scan_out buffers over 320 ps before)
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)

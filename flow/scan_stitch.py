@@ -145,7 +145,7 @@ def main():
     parser.add_argument("--config-mux", default="u_clk_mux.u_mux",
                         help="clock mux whose output clocks the configuration domain")
     parser.add_argument("--exclude", nargs="*", default=["u_core_rst_sync", "u_cfg_rst_sync"])
-    parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L")
+    parser.add_argument("--buffer", default="BUFx4_ASAP7_75t_L")
     parser.add_argument("--chain-list", required=True)
     parser.add_argument("--def-out")
     parser.add_argument("--threads", type=int, default=6)
