@@ -53,6 +53,7 @@ help:
 -include flow/checks.mk
 -include flow/own_checks.mk
 -include murphi/model.mk
+-include flow/views.mk
 
 # Kit views
 kit: $(KIT_TCL)
@@ -94,13 +95,13 @@ floorplan: $(PLACE_DIR)/1_floorplan.odb
 
 $(STAMP_DIR)/floorplan: $(PLACE_DIR)/0_scan.odb flow/floorplan.py $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --setting CORE_UTILIZATION=$(CORE_UTILIZATION) \
-	  --setting ASPECT_RATIO=$(ASPECT_RATIO) --setting MACRO_HALO=$(MACRO_HALO)
+	  --setting ASPECT_RATIO=$(ASPECT_RATIO) --setting MACRO_HALO=$(MACRO_HALO) --setting "DIE_SIZE=$(DIE_SIZE)"
 
 $(PLACE_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan
 	@mkdir -p $(PLACE_DIR)/logs
 	$(OPENROAD_PYTHON) flow/floorplan.py --kit $(KIT_TCL) --db $(PLACE_DIR)/0_scan.odb --top $(DESIGN_TOP) \
-	  --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) --halo $(MACRO_HALO) --threads $(THREADS) \
-	  --odb $@ --def $(PLACE_DIR)/1_floorplan.def --pin-order $(PLACE_DIR)/pin_order.txt \
+	  --utilization $(CORE_UTILIZATION) --aspect $(ASPECT_RATIO) $(if $(DIE_SIZE),--die $(DIE_SIZE)) \
+	  --halo $(MACRO_HALO) --threads $(THREADS) --odb $@ --def $(PLACE_DIR)/1_floorplan.def --pin-order $(PLACE_DIR)/pin_order.txt \
 	  2>&1 | tee $(PLACE_DIR)/logs/1_floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
 # Taps and power grid
@@ -165,7 +166,7 @@ CORNER_REPORTS = for corner in SS TT FF; do \
 done
 
 export SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_SINK_BUFFER \
-  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_PORT_OFFSET CTS_PORT_RADIUS \
+  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_PORT_OFFSET CTS_PORT_TARGET CTS_PORT_TAP_LOADS CTS_PORT_RADIUS \
   CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
   CTS_HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
   DETAILED_ROUTE_ITERATIONS \
@@ -178,6 +179,7 @@ CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BU
   --setting CTS_BALANCE_BUFFER=$(CTS_BALANCE_BUFFER) --setting CTS_BALANCE_LIMIT=$(CTS_BALANCE_LIMIT) \
   --setting CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) --setting CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
   --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT) --setting CTS_PORT_OFFSET=$(CTS_PORT_OFFSET) \
+  --setting CTS_PORT_TARGET=$(CTS_PORT_TARGET) --setting CTS_PORT_TAP_LOADS=$(CTS_PORT_TAP_LOADS) \
   --setting CTS_PORT_RADIUS=$(CTS_PORT_RADIUS)
 
 # Clock trees, macro clocks, balance of the two domains, then setup and hold repair

@@ -10,6 +10,8 @@ SCAN_CHAINS ?= 22
 CORE_UTILIZATION ?= 0.52
 ASPECT_RATIO ?= 1.5
 MACRO_HALO ?= 2.0
+# Die outline in um, fixed at RTL freeze; empty sizes the die from the two above
+DIE_SIZE ?=
 
 # Placement
 PLACE_DENSITY ?= 0.60
@@ -33,7 +35,9 @@ CTS_CONFIG_MUX ?= u_clk_mux.u_mux
 CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 CTS_BALANCE_LIMIT ?= 40
 # Port registers further than this from the mean arrival at SS move to a nearby tap (ps, um)
-CTS_PORT_OFFSET ?= 25
+CTS_PORT_OFFSET ?= 35
+CTS_PORT_TARGET ?= 20
+CTS_PORT_TAP_LOADS ?= 4
 CTS_PORT_RADIUS ?= 40
 CTS_SETUP_MARGIN ?= 10
 CTS_HOLD_MARGIN ?= 10

@@ -299,7 +299,9 @@ step_done "clock balance"
 # that mean, and the specification holds each such register within 5% of the period of it at
 # every corner. A register further off than CTS_PORT_OFFSET at SS is moved to the clock net
 # nearby, behind the same gate, whose driver arrives closest to the mean less the register's
-# own wire and pin delay. Chain ends count, since scan_in and scan_out are ports in func.
+# own wire and pin delay, if that brings it within CTS_PORT_TARGET. A tap takes at most
+# CTS_PORT_TAP_LOADS such registers, so that its own arrival barely moves. Chain ends count,
+# since scan_in and scan_out are ports in func.
 proc clock_driver_inst {net} {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
@@ -377,6 +379,8 @@ proc port_register_pins {} {
 
 set mean [dict get [mean_latencies ss] core_clk]
 set limit $::env(CTS_PORT_OFFSET)
+set target $::env(CTS_PORT_TARGET)
+set added {}
 set radius [expr {$::env(CTS_PORT_RADIUS) * $dbu}]
 
 # Candidate taps: every net driven by a clock buffer, with its root and its driver's arrival
@@ -421,10 +425,13 @@ dict for {pin arrival} $pins {
   set x [$box xMin]
   set y [$box yMin]
   set best ""
-  set best_error [expr {abs($offset)}]
+  set best_error $target
   foreach tap $taps {
     lassign $tap tap_net tap_root tap_arrival location
     if {$tap_root ne $root || $tap_net eq $net} {
+      continue
+    }
+    if {[dict exists $added $tap_net] && [dict get $added $tap_net] >= $::env(CTS_PORT_TAP_LOADS)} {
       continue
     }
     lassign $location tx ty
@@ -443,6 +450,7 @@ dict for {pin arrival} $pins {
   }
   $iterm disconnect
   $iterm connect $best
+  dict incr added $best
   puts $report "[get_full_name $pin] [format %.1f $offset] [$best getName] [format %.1f $best_error]"
   incr moved
 }

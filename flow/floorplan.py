@@ -31,6 +31,8 @@ source.add_argument("--db")
 parser.add_argument("--top", default="wetzlar_hist")
 parser.add_argument("--utilization", type=float, default=0.52)
 parser.add_argument("--aspect", type=float, default=1.5)
+parser.add_argument("--die", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                    help="fixed die outline in um; without it the die is sized from --utilization and --aspect")
 parser.add_argument("--margin", type=float, default=2.16)
 parser.add_argument("--halo", type=float, default=2.0)
 parser.add_argument("--input-strip", type=float, default=14.0)
@@ -147,6 +149,15 @@ for height in (snap(height_exact, 2 * row_height, math.floor), snap(height_exact
         if best is None or score < best[0]:
             best = (score, width, height, utilization)
 _, die_width, die_height, utilization = best
+if args.die:
+    # The outline fixed at RTL freeze; the utilization follows the netlist
+    die_width = to_dbu(args.die[0])
+    die_height = to_dbu(args.die[1])
+    if die_width % site_width or die_height % (2 * row_height):
+        fail(f"die {args.die[0]} x {args.die[1]} um is not on the site and double-row grid")
+    log(f"die fixed at {args.die[0]} x {args.die[1]} um; {um(best[1]):.3f} x "
+        f"{um(best[2]):.3f} um would give {100 * args.utilization:.0f}% on this netlist")
+    utilization = (cell_area + macro_area) / ((die_width - 2 * margin) * (die_height - 2 * margin))
 log(f"die {um(die_width):.3f} x {um(die_height):.3f} um (aspect {die_width / die_height:.4f}), "
     f"core margin {um(margin)} um, utilization {100 * utilization:.2f}%")
 
