@@ -117,15 +117,19 @@ delete t:\$print
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Store the last synchronizer stage inverted. The kit flop has only QN, and
-# this leaves no inverter between the stages and none after the last.
-set sync_last [env_or SYNTH_SYNC_LAST {u_core_rst_sync.stage2_n u_cfg_rst_sync.stage2_n}]
-foreach wire $sync_last {
+# Map the synchronizer stages to the kit's flop with a true Q output, ahead of the
+# other flops. With a QN-only flop the inverter falls between the stages, or the last
+# stage is stored inverted, which no register-by-register comparison with the RTL pairs.
+set sync_regs [env_or SYNTH_SYNC_REGS {u_core_rst_sync.stage1_n u_core_rst_sync.stage2_n
+  u_cfg_rst_sync.stage1_n u_cfg_rst_sync.stage2_n}]
+foreach wire $sync_regs {
   select -assert-count 1 w:$wire %ci1:+\$_DFF_P_\[Q\] t:\$_DFF_P_ %i
-  setattr -set init 1'1 w:$wire
+  setattr -set synchronizer 1 w:$wire %ci1:+\$_DFF_P_\[Q\] t:\$_DFF_P_ %i
 }
-zinit
-setattr -unset init
+dfflibmap -liberty $flop_lib -dont_use DFFHQN* -dont_use SDF* -dont_use ASYNC* -dont_use DFFL* \
+  -dont_use DHL* -dont_use DLL* -dont_use ICG* a:synchronizer
+select -assert-count [llength $sync_regs] t:DFFHQx4*
+select -assert-none a:synchronizer t:\$_DFF_P_ %i
 map_to_cells
 splitnets
 opt_clean -purge
@@ -133,7 +137,8 @@ opt_clean -purge
 # Check the mapping
 select -assert-none t:\$*
 select -assert-none t:*DHL* t:*DLL* t:*dlatch*
-select -assert-none t:DFFHQx4* t:DFFLQ* t:DFFASRHQN* t:SDF*
+select -assert-count [llength $sync_regs] t:DFFHQx4*
+select -assert-none t:DFFLQ* t:DFFASRHQN* t:SDF*
 select -assert-none t:fakeregfile_128x64
 
 # Tie cells and port buffers

@@ -16,7 +16,7 @@ foreach lib $libs {
 
 # Check that every flop and clock gate is covered
 set modules [yosys tee -q -s result.string ls]
-foreach cell {DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL} {
+foreach cell {DFFHQNx1_ASAP7_75t_L DFFHQx4_ASAP7_75t_L SDFHx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL} {
   if {[string first $cell $modules] < 0} {
     error "cell_models: no model for $cell"
   }
