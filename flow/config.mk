@@ -34,6 +34,8 @@ CTS_SINK_SLEW_LIMIT ?= 65
 CTS_CONFIG_MUX ?= u_clk_mux.u_mux
 CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 CTS_BALANCE_LIMIT ?= 40
+# Delay of one balance buffer at SS, for the gated subtrees (ps)
+CTS_GATE_STEP ?= 25
 # Port registers further than this from the mean arrival at SS move to a nearby tap (ps, um)
 CTS_PORT_OFFSET ?= 35
 CTS_PORT_TARGET ?= 20

@@ -263,6 +263,84 @@ proc add_delay_buffers {mux count first} {
   estimate_parasitics -placement
 }
 
+proc clock_driver_inst {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
+    return $inst
+  }
+  return NULL
+}
+
+# The net above the buffers: a gate's or the mux's output, or the port's net
+proc clock_root_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set inst [clock_driver_inst $net]
+    if {$inst eq "NULL"} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "cts: clock net [$net getName] does not end within 100 buffers"
+}
+
+# Delay each gated subtree whose registers are early on the core mean. The tree builder
+# balances a gate's branch against the free-running ones only coarsely, and the read-out's
+# registers, which meet ro_ready and the read-out bus, came out 30 ps early.
+proc register_groups {} {
+  set groups {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies core_clk]} {
+    return {}
+  }
+  dict for {pin corners} [dict get $latencies core_clk] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend groups [[clock_root_of $net] getName] [sta::time_sta_ui [dict get $corners ss]]
+  }
+  return $groups
+}
+
+set count 0
+set mean [dict get [mean_latencies ss] core_clk]
+dict for {root_name arrivals} [register_groups] {
+  set driver [driver_of [$block findNet $root_name]]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set buffers [expr {int(round($early / $::env(CTS_GATE_STEP)))}]
+  puts [format "cts: gate %s, %d registers %.1f ps early, %d delay buffers" [$gate getName] \
+    [llength $arrivals] $early [expr {max($buffers, 0)}]]
+  set box [$gate getBBox]
+  for {set index 0} {$index < $buffers} {incr index} {
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [list [$gate getName]/CLK] \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name gate_clock_delay_$count -net_name gate_clock_delay_$count
+    incr count
+  }
+}
+if {$count} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+set mean_after [dict get [mean_latencies ss] core_clk]
+dict for {root_name arrivals} [register_groups] {
+  set driver [driver_of [$block findNet $root_name]]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    puts [format "cts: gate %s now %.1f ps from the mean" [[$driver getInst] getName] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean_after}]]
+  }
+}
+puts [format "cts: %d delay buffers ahead of clock gates, core mean at SS %.1f ps (was %.1f ps)" $count $mean_after $mean]
+step_done "gate balance"
+
 set means [mean_latencies ss]
 set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
 puts [format "cts: mean latency at SS before balancing, core_clk %.1f ps, cfg_clk %.1f ps" \
@@ -302,30 +380,6 @@ step_done "clock balance"
 # own wire and pin delay, if that brings it within CTS_PORT_TARGET. A tap takes at most
 # CTS_PORT_TAP_LOADS such registers, so that its own arrival barely moves. Chain ends count,
 # since scan_in and scan_out are ports in func.
-proc clock_driver_inst {net} {
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return NULL
-  }
-  set inst [$driver getInst]
-  if {[regexp {^(BUF|CLKBUF)} [[$inst getMaster] getName]]} {
-    return $inst
-  }
-  return NULL
-}
-
-# The net above the buffers: a gate's or the mux's output, or the port's net
-proc clock_root_of {net} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set inst [clock_driver_inst $net]
-    if {$inst eq "NULL"} {
-      return $net
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  error "cts: clock net [$net getName] does not end within 100 buffers"
-}
-
 proc rise_arrival_ss {pin} {
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $times core_clk ss]} {
@@ -444,6 +498,15 @@ dict for {pin arrival} $pins {
       set best $tap_net
     }
   }
+  # Delay an early register that no tap suits with a buffer of its own
+  if {$best eq "" && $offset < 0} {
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [list [get_full_name $pin]] \
+      -location $location -buffer_name port_clock_delay_$moved -net_name port_clock_delay_$moved
+    puts $report "[get_full_name $pin] [format %.1f $offset] port_clock_delay_$moved buffer"
+    incr moved
+    continue
+  }
   if {$best eq ""} {
     puts $report "[get_full_name $pin] [format %.1f $offset] none unchanged"
     continue
@@ -454,6 +517,7 @@ dict for {pin arrival} $pins {
   puts $report "[get_full_name $pin] [format %.1f $offset] [$best getName] [format %.1f $best_error]"
   incr moved
 }
+detailed_placement
 estimate_parasitics -placement
 set worst 0.0
 set worst_pin ""
@@ -466,7 +530,7 @@ dict for {pin arrival} [port_register_pins] {
 }
 puts $report [format "# after: worst offset %.1f ps at %s" $worst $worst_pin]
 close $report
-puts [format "cts: %d port registers moved to another tap; worst offset at SS now %.1f ps at %s" $moved $worst $worst_pin]
+puts [format "cts: %d port registers moved to another tap or delayed; worst offset at SS now %.1f ps at %s" $moved $worst $worst_pin]
 step_done "port registers"
 
 # Repair setup at SS and hold at both corners
