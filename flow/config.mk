@@ -47,7 +47,7 @@ CTS_HOLD_BUFFER_PERCENT ?= 20
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.25
-ROUTE_HOLD_MARGIN ?= 15
+ROUTE_HOLD_MARGIN ?= 25
 ROUTE_SETUP_MARGIN ?= 10
 # Percent of the Liberty slew and capacitance limits kept free at global route
 ROUTE_SLEW_MARGIN ?= 20

@@ -237,8 +237,7 @@ read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 slack_summary "after the tree"
 
-# Balance the configuration tree against the core tree with buffers behind the test
-# clock mux, which both modes pass, so that the domains stay aligned in shift too
+# Mean register latency of each clock
 proc mean_latencies {corner} {
   set means {}
   dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
@@ -287,9 +286,12 @@ proc clock_root_of {net} {
   error "cts: clock net [$net getName] does not end within 100 buffers"
 }
 
-# Delay each gated subtree whose registers are early on the core mean. The tree builder
-# balances a gate's branch against the free-running ones only coarsely, and the read-out's
-# registers, which meet ro_ready and the read-out bus, came out 30 ps early.
+# Align each gated subtree with the free-running registers. The tree builder balances a
+# gate's branch against the free-running ones only coarsely: the read-out's registers came
+# out 30 ps early, which cost that much on ro_ready, and the ring's 60 ps late, which made
+# shift paths into it miss hold by more than repair could mend. A late gate's clock pin
+# moves up the tree one buffer at a time, and an early gate gets delay buffers after it,
+# where they stop with its clock.
 proc register_groups {} {
   set groups {}
   set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
@@ -306,72 +308,60 @@ proc register_groups {} {
   return $groups
 }
 
-set count 0
-set mean [dict get [mean_latencies ss] core_clk]
-dict for {root_name arrivals} [register_groups] {
-  set driver [driver_of [$block findNet $root_name]]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    continue
+proc group_offset {gate_output} {
+  global block
+  set groups [register_groups]
+  set free [dict get $groups [[[$block findBTerm clk] getNet] getName]]
+  set gated [dict get $groups $gate_output]
+  return [expr {[tcl::mathop::+ {*}$gated] / [llength $gated] - [tcl::mathop::+ {*}$free] / [llength $free]}]
+}
+
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
   }
-  set gate [$driver getInst]
-  set early [expr {$mean - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set buffers [expr {int(round($early / $::env(CTS_GATE_STEP)))}]
-  puts [format "cts: gate %s, %d registers %.1f ps early, %d delay buffers" [$gate getName] \
-    [llength $arrivals] $early [expr {max($buffers, 0)}]]
+}
+set count 0
+set step $::env(CTS_GATE_STEP)
+foreach gate $gates {
+  set clock_pin [$gate findITerm CLK]
+  set output [[$gate findITerm GCLK] getNet]
+  set offset [group_offset [$output getName]]
+  set start $offset
+  set levels 0
+  while {$offset > $step / 2 && $levels < 6} {
+    set driver [clock_driver_inst [$clock_pin getNet]]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    incr levels
+    set offset [group_offset [$output getName]]
+  }
+  set buffers [expr {max(0, int(round(-$offset / $step)))}]
   set box [$gate getBBox]
   for {set index 0} {$index < $buffers} {incr index} {
-    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -load_pins [list [$gate getName]/CLK] \
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [[[$gate findITerm GCLK] getNet] getName] \
       -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
       -buffer_name gate_clock_delay_$count -net_name gate_clock_delay_$count
     incr count
   }
-}
-if {$count} {
-  detailed_placement
-  estimate_parasitics -placement
-}
-set mean_after [dict get [mean_latencies ss] core_clk]
-dict for {root_name arrivals} [register_groups] {
-  set driver [driver_of [$block findNet $root_name]]
-  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-    puts [format "cts: gate %s now %.1f ps from the mean" [[$driver getInst] getName] \
-      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean_after}]]
+  if {$buffers} {
+    estimate_parasitics -placement
+    set offset [group_offset [[[$gate findITerm GCLK] getNet] getName]]
   }
+  puts [format "cts: gate %s from %+.1f to %+.1f ps on the free-running registers, %d levels up, %d delay buffers" \
+    [$gate getName] $start $offset $levels $buffers]
 }
-puts [format "cts: %d delay buffers ahead of clock gates, core mean at SS %.1f ps (was %.1f ps)" $count $mean_after $mean]
+detailed_placement
+estimate_parasitics -placement
+puts [format "cts: %d delay buffers after clock gates, core mean at SS %.1f ps" $count \
+  [dict get [mean_latencies ss] core_clk]]
 step_done "gate balance"
-
-set means [mean_latencies ss]
-set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
-puts [format "cts: mean latency at SS before balancing, core_clk %.1f ps, cfg_clk %.1f ps" \
-  [dict get $means core_clk] [dict get $means cfg_clk]]
-
-# Add two buffers one at a time and take the second one's delay, since the first also unloads
-# the mux. Then add the rest short of the gap in one go, and finish one at a time.
-set inserted 0
-set step 0.0
-while {$gap > $step / 2 && $inserted < $::env(CTS_BALANCE_LIMIT)} {
-  if {$inserted == 2} {
-    set count [expr {min(int(floor($gap / $step)) - 1, $::env(CTS_BALANCE_LIMIT) - $inserted)}]
-  } else {
-    set count 1
-  }
-  if {$count < 1} {
-    set count 1
-  }
-  add_delay_buffers $mux $count $inserted
-  incr inserted $count
-  set before [dict get $means cfg_clk]
-  set means [mean_latencies ss]
-  if {$count == 1} {
-    set step [expr {max([dict get $means cfg_clk] - $before, 1.0)}]
-  }
-  set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
-  puts [format "cts: %d delay buffers, cfg_clk %.1f ps behind core_clk" $inserted $gap]
-}
-puts [format "cts: %d delay buffers on the configuration clock, mean latency at SS core_clk %.1f ps, cfg_clk %.1f ps" \
-  $inserted [dict get $means core_clk] [dict get $means cfg_clk]]
-step_done "clock balance"
 
 # Bring the registers on port paths to the mean arrival of their clock. Port budgets count from
 # that mean, and the specification holds each such register within 5% of the period of it at
@@ -532,6 +522,42 @@ puts $report [format "# after: worst offset %.1f ps at %s" $worst $worst_pin]
 close $report
 puts [format "cts: %d port registers moved to another tap or delayed; worst offset at SS now %.1f ps at %s" $moved $worst $worst_pin]
 step_done "port registers"
+
+# Balance the configuration tree against the core tree with buffers behind the test
+# clock mux, which both modes pass, so that the domains stay aligned in shift too. This
+# comes last, once the core's gated subtrees and port registers have moved its mean.
+set means [mean_latencies ss]
+set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
+puts [format "cts: mean latency at SS before balancing, core_clk %.1f ps, cfg_clk %.1f ps" \
+  [dict get $means core_clk] [dict get $means cfg_clk]]
+
+# Add two buffers one at a time and take the second one's delay, since the first also unloads
+# the mux. Then add the rest short of the gap in one go, and finish one at a time.
+set inserted 0
+set step 0.0
+while {$gap > $step / 2 && $inserted < $::env(CTS_BALANCE_LIMIT)} {
+  if {$inserted == 2} {
+    set count [expr {min(int(floor($gap / $step)) - 1, $::env(CTS_BALANCE_LIMIT) - $inserted)}]
+  } else {
+    set count 1
+  }
+  if {$count < 1} {
+    set count 1
+  }
+  add_delay_buffers $mux $count $inserted
+  incr inserted $count
+  set before [dict get $means cfg_clk]
+  set means [mean_latencies ss]
+  if {$count == 1} {
+    set step [expr {max([dict get $means cfg_clk] - $before, 1.0)}]
+  }
+  set gap [expr {[dict get $means core_clk] - [dict get $means cfg_clk]}]
+  puts [format "cts: %d delay buffers, cfg_clk %.1f ps behind core_clk" $inserted $gap]
+}
+puts [format "cts: %d delay buffers on the configuration clock, mean latency at SS core_clk %.1f ps, cfg_clk %.1f ps" \
+  $inserted [dict get $means core_clk] [dict get $means cfg_clk]]
+step_done "clock balance"
+
 
 # Repair setup at SS and hold at both corners
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
