@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against the requirements alone.
 Each row below is a fault shown with a failing case, the fix that the
 plan now carries, and the test or run that covers it. Rows R1 to R10 come
-from the first review, rows S1 to S3 from a second reading of the plan.
+from the first review, rows S1 to S3 from a second reading of the plan,
+and row S4 from the same reading of the change that the idle power
+estimate of the placed trial netlist called for.
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +130,18 @@ from the first review, rows S1 to S3 from a second reading of the plan.
      - Only photons of shots still in the window are counted. New photons
        wait for entries that the replay frees.
      - Bench run ``review`` (``DROPPED`` stays 0); reference model test.
+   * - S4
+     - The shot table's 64 entry pointers and flags (832 registers) run on
+       the free-running clock and draw 1.10 mW of the 3.08 mW at idle in
+       the placement estimate, an idle ratio of 20.3% against 15%. Gated
+       with an enable registered from the depart itself, the entries miss
+       the shift at the depart, and gated without evictions, a start that
+       an eviction passes is not set to live.
+     - High
+     - A root gate for the entries, whose enable register is loaded from
+       the control's ``shots_soon`` (a marker's grant, drain or sweep: one
+       cycle ahead of every depart and rule) and from any eviction in the
+       cycle (a pass count at the next edge), and held high in reset.
+     - Bench runs ``workload``, ``ring_full`` and ``review``; the idle
+       power check; the two gate-enable mutants listed in the verification
+       record.

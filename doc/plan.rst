@@ -88,7 +88,8 @@ Ring writer                  Packs photon lanes into 16-bit ring entries
                              from the allocation register and writes one
                              or two ring words a cycle.
 Shot table                   Entry pointer of the start of each shot still
-                             in the window, and of the current shot.
+                             in the window, and of the current shot. The
+                             64 entries are on a gated clock.
 Ring replay                  Reads one ring word a cycle from the oldest
                              entry and issues its departing or evicted
                              entries as decrements.
@@ -295,19 +296,51 @@ Power, Vt and scan
 
 Root clock gates stand at the head of each channel pipeline's subtree
 (with its two macros), of the read-out's, of the ring's (with its four
-macros) and of the input FIFO's. Each enable comes straight from a
+macros), of the shot table's entries and of the input FIFO's. Each enable comes straight from a
 register beside its gate, computed one cycle ahead from the work that
 can reach the subtree at the next edge, and is held high while the
 domain's reset is low. The FIFO's enable is loaded from ``ev_valid`` at
 the same edge as the port register, ORed with the FIFO's occupancy, so
 the FIFO is clocked at every edge where it can store or give a beat.
-The port register, allocator, control, AXI slave, counters and the
-enable registers are left ungated.
+The shot table's entries change only at a depart, at a rule or after an
+eviction, so its enable is loaded from the control's ``shots_soon``
+(a marker's grant, drain or sweep) and from any eviction in the cycle.
+The port register, allocator, control, AXI slave, counters, the shot
+table's lookup and live pointer, and the enable registers are left
+ungated.
 
 LVT is the main flavour, and SLVT is allowed on at most 25% of the
 cells. Every flop but the reset synchronizers is a scan flop. The 9,539
 scan flops are stitched by placement into 22 chains (``SCAN_CHAINS``) of
 about 434 flops, which leaves 10% of room under the limit of 500.
+
+Clock trees
+-----------
+
+The tree builder gives each clock a buffered tree of ``BUFx12``, with
+the wire estimated on M5, where the clock is routed. The flow
+(``flow/cts.tcl``) then reshapes it in this order:
+
+#. The 40 macro clock pins are taken off before the tree is built and
+   hung afterwards on a buffer of their own, two levels above the leaf
+   buffer nearest to each pin, so that a macro is clocked ahead of the
+   registers that drive it.
+#. The test clock mux's ``clk`` input is hung on the port's net, so that
+   the configuration domain sees the same arrival in ``shift`` as in
+   ``func``.
+#. Each root clock gate is aligned with the free-running registers. A
+   late gate's clock pin moves up the tree one buffer at a time, and an
+   early gate gets delay buffers after it, where they stop with its clock.
+#. A register on a port path that lies more than 35 ps from the mean
+   arrival at SS is moved to a nearby leaf net behind the same gate that
+   brings it within 20 ps, or, if it is early and no net suits, given a
+   delay buffer. The limit is 5% of the period (47 ps) at every corner.
+#. The configuration tree is delayed behind the mux until its mean
+   arrival meets the core's.
+
+Setup and hold are then repaired with the SDC read again after
+``clock_tree_built`` is set, so that the port budgets count from the
+mean arrival of the built tree.
 
 Timing budgets
 --------------
@@ -370,9 +403,11 @@ Floorplan
 
 The block is a rectangle 1.5 times as wide from west to east as it is
 tall. At the floorplan, the standard cells of the scan netlist and the
-twenty macros take 52% of the core. The floorplan is computed from the
-netlist each time it is built (``make floorplan``), so the figures below
-move with the RTL. They are those of the netlist of 59,117 cells.
+twenty macros take 52% of the core. The outline was computed from the
+netlist until RTL freeze. On the frozen netlist (64,287 cells, of which
+9,544 flops and 20 macros) it is 202.50 x 135.00 um, and it is now fixed
+(``DIE_SIZE`` in ``flow/config.mk``), so a later netlist changes only the
+utilization.
 
 Die size
 ~~~~~~~~
@@ -380,13 +415,13 @@ Die size
 =============================== ===================================
 Quantity                        Value
 =============================== ===================================
-Standard cells (scan netlist)   8,189 um2 (9,200 scan flops)
+Standard cells (scan netlist)   8,822.8 um2 (9,540 scan flops)
 Macros                          20 x 8.36 x 28.0 = 4,681.6 um2
-Core area needed                (8,189 + 4,682) / 0.52 = 24,751 um2
+Core area needed                (8,823 + 4,682) / 0.52 = 25,971 um2
 Core margin                     2.16 um on each side
-Die                             198.45 x 132.30 um
-Core                            194.13 x 127.98 um, 474 rows
-Utilization at the floorplan    51.8%
+Die (fixed)                     202.50 x 135.00 um
+Core                            198.18 x 130.68 um, 484 rows
+Utilization at the floorplan    52.1%
 =============================== ===================================
 
 The die height ``h`` solves ``(1.5 h - 2m)(h - 2m) = A`` for the core

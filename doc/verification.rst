@@ -300,6 +300,28 @@ long-run rate counts every photon from the third shot on over whole
 1,060-cycle periods, so it equals the offered 2,756 photons a period while
 every shot fits its period and falls when shots run late.
 
+Clock gate enables
+~~~~~~~~~~~~~~~~~~
+
+A gate enable that misses a case changes the result only in the cycles
+where a register behind the gate had to change, so sign-off's sampled
+mutants rarely reach it. The shot table's gate was therefore also tried
+by hand, with each enable term taken out in turn, on the bench runs of
+``design.json`` (``signoff run --only bench``):
+
+=============================================== ===========================
+Enable of the shot table's gate                 Result
+=============================================== ===========================
+Without the eviction term                       ``review`` fails (read-out
+                                                40, channel 0, bin 5)
+``shots_soon`` from the marker's grant alone    ``review`` fails (read-out
+(no drain or sweep, so no rule)                 38, channel 0, bin 0)
+``shots_soon`` one cycle late (``state_depart`` ``review`` fails (read-out
+instead of the marker's grant)                  19, channel 6, bin 4)
+=============================================== ===========================
+
+Each of the three fails the bench, and the design as committed passes it.
+
 Not covered
 ~~~~~~~~~~~
 

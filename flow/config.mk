@@ -11,7 +11,7 @@ CORE_UTILIZATION ?= 0.52
 ASPECT_RATIO ?= 1.5
 MACRO_HALO ?= 2.0
 # Die outline in um, fixed at RTL freeze; empty sizes the die from the two above
-DIE_SIZE ?=
+DIE_SIZE ?= 202.5 135.0
 
 # Placement
 PLACE_DENSITY ?= 0.60
