@@ -41,13 +41,13 @@ export THREADS KIT_TCL DESIGN_TOP MACRO_HALO PLACE_DENSITY MIN_ROUTING_LAYER MIN
   MAX_ROUTING_LAYER DONT_USE_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all kit synth scan floorplan pdn global place stitch cts route gds signoff ci-flow check-stages check-placed \
+.PHONY: all kit synth scan floorplan pdn global place stitch cts route eco gds signoff ci-flow check-stages check-placed \
   check-stage-selftest check-floorplan test test-function test-early help clean-place clean-layout FORCE
 
 all: place
 
 help:
-	@echo "make kit | synth | scan | floorplan | pdn | global | place | stitch | cts | route | gds | signoff"
+	@echo "make kit | synth | scan | floorplan | pdn | global | place | stitch | cts | route | eco | gds | signoff"
 	@echo "make ci-flow | check-floorplan | model | test"
 
 -include flow/checks.mk
@@ -213,18 +213,35 @@ $(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route
 	@grep "^route:" $(LAYOUT_DIR)/logs/7_routed.log
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/7_routed.spef)
 
+ECO_SETTINGS = --setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
+# Timing ECO on the routed database, which copies it when both margins are met
+eco: $(LAYOUT_DIR)/8_eco.odb
+
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
+
+$(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/7_routed.odb SPEF_FILE=$(LAYOUT_DIR)/7_routed.spef SDC_FILE=$(FUNC_SDC) \
+	  $(call LAYOUT_LOGGED,8_eco,flow/eco.tcl)
+	@grep "^eco:" $(LAYOUT_DIR)/logs/8_eco.log
+	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/8_eco.spef)
+
 # Layout stream and the final database
 gds: $(FINAL_DIR)/wetzlar_hist.gds
 
-$(STAMP_DIR)/gds: $(LAYOUT_DIR)/7_routed.odb flow/stream_gds.py $(KIT_TCL) FORCE
+$(STAMP_DIR)/gds: $(LAYOUT_DIR)/8_eco.odb flow/stream_gds.py $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(FINAL_DIR)/wetzlar_hist.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_DIR)/7_routed.odb $(FINAL_DIR)/wetzlar_hist.odb
-	cp $(LAYOUT_DIR)/7_routed.v $(FINAL_DIR)/wetzlar_hist.v
-	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/7_routed.def --top $(DESIGN_TOP) --out $@ \
-	  2>&1 | tee $(LAYOUT_DIR)/logs/8_gds.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(LAYOUT_DIR)/8_eco.odb $(FINAL_DIR)/wetzlar_hist.odb
+	cp $(LAYOUT_DIR)/8_eco.v $(FINAL_DIR)/wetzlar_hist.v
+	cp $(LAYOUT_DIR)/8_eco.spef $(FINAL_DIR)/wetzlar_hist.spef
+	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/8_eco.def --top $(DESIGN_TOP) --out $@ \
+	  2>&1 | tee $(LAYOUT_DIR)/logs/9_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off run and the project's own checks; both run, and either fails the target
 signoff: $(FINAL_DIR)/wetzlar_hist.gds

@@ -52,5 +52,9 @@ ROUTE_SETUP_MARGIN ?= 10
 # Percent of the Liberty slew and capacitance limits kept free at global route
 ROUTE_SLEW_MARGIN ?= 20
 ROUTE_CAP_MARGIN ?= 20
+
+# Timing ECO on the routed database: repair only where the flow reads a miss (ps)
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 0
 DETAILED_ROUTE_ITERATIONS ?= 64
 ROUTE_STOP_WNS ?= -100

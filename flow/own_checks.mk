@@ -9,7 +9,7 @@ OWN_SELFTEST_DIR := $(OWN_DIR)/selftest
 # Inputs: the final views by default
 OWN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_TOP).v
 OWN_DB ?= $(FINAL_DIR)/$(DESIGN_TOP).odb
-OWN_SPEF ?= $(LAYOUT_DIR)/7_routed.spef
+OWN_SPEF ?= $(FINAL_DIR)/$(DESIGN_TOP).spef
 OWN_CLOCK_TREE ?= 1
 OWN_CHAIN_LIST ?= $(LAYOUT_DIR)/scan_chains.txt
 OWN_VT_INPUT ?= $(OWN_DB)

@@ -1,0 +1,181 @@
+# Timing ECO on the routed database
+
+set_thread_count $::env(THREADS)
+source $::env(KIT_TCL)
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+file mkdir $report_dir
+
+set step_start [clock seconds]
+proc step_done {name} {
+  global step_start
+  puts "eco: $name took [expr {[clock seconds] - $step_start}] s"
+  set step_start [clock seconds]
+}
+
+proc slack_summary {title} {
+  puts [format "eco: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $title \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
+}
+
+# Read both corners, the routed database and its extracted parasitics
+define_corners ss ff
+foreach lib [concat $KIT_LIB_SS_LVT $KIT_LIB_SS_SLVT $KIT_MACRO_LIB] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $KIT_LIB_FF_LVT $KIT_LIB_FF_SLVT $KIT_MACRO_LIB] {
+  read_liberty -corner ff $lib
+}
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set ::test_inputs_free 0
+read_sdc $::env(SDC_FILE)
+source [lindex $KIT_SET_RC_TCL 0]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+read_spef -corner ss $::env(SPEF_FILE)
+read_spef -corner ff $::env(SPEF_FILE)
+slack_summary "routed, extracted"
+
+# Stop here when the routed database already meets both margins
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+if {$setup_wns >= $::env(ECO_SETUP_MARGIN) && $hold_wns >= $::env(ECO_HOLD_MARGIN)} {
+  puts "eco: nothing to repair"
+  write_db $layout_dir/8_eco.odb
+  write_def $layout_dir/8_eco.def
+  write_verilog $layout_dir/8_eco.v
+  file copy -force $::env(SPEF_FILE) $layout_dir/8_eco.spef
+  exit 0
+}
+
+# Note every instance and its master, so that the changed ones can be found afterwards
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Repair on the extracted parasitics, with the wires in place
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
+
+# Keep the untouched cells where they are while the new and resized ones are legalized
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+puts "eco: [llength $changed] instances new or resized"
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Reroute the nets of every changed instance
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $rerouted] nets rerouted"
+global_route -end_incremental
+step_done "repair"
+
+filler_placement $KIT_FILL_CELLS
+global_connect
+check_placement -verbose
+# A pin next to a new cell can lose its access point (DRT-1231) on a net that was not
+# touched. Take that net's wires off as well and route again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+                 -output_drc $report_dir/8_eco.drc.rpt -verbose 1} message]} {
+    break
+  }
+  # The error names the pin only in the log
+  set pin_name ""
+  set log_file $layout_dir/logs/8_eco.log
+  if {[file exists $log_file]} {
+    set handle [open $log_file]
+    foreach text [split [read $handle] "\n"] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
+    }
+    close $handle
+  }
+  if {$attempt >= 5 || $pin_name eq ""} {
+    puts "eco: error: detailed routing stopped: $message"
+    exit 1
+  }
+  set slash [string last / $pin_name]
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  set iterm NULL
+  if {$inst ne "NULL"} {
+    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco: error: no net on $pin_name, which has no access point"
+    exit 1
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco: $pin_name had no access point; net [$net getName] is routed again"
+}
+step_done "detailed route"
+
+# Count the router's remaining violations
+set violations 0
+if {[file exists $report_dir/8_eco.drc.rpt]} {
+  set handle [open $report_dir/8_eco.drc.rpt]
+  foreach text [split [read $handle] "\n"] {
+    if {[string match "violation type:*" [string trim $text]]} {
+      incr violations
+    }
+  }
+  close $handle
+}
+puts "eco: router violations $violations"
+
+global_connect
+write_db $layout_dir/8_eco.odb
+write_def $layout_dir/8_eco.def
+write_verilog $layout_dir/8_eco.v
+
+# Extract again and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [lindex $KIT_RCX_RULES 0]
+write_spef $layout_dir/8_eco.spef
+read_spef -corner ss $layout_dir/8_eco.spef
+read_spef -corner ff $layout_dir/8_eco.spef
+slack_summary "after the ECO, extracted"
+step_done "extraction"
+if {$violations} {
+  puts "eco: error: $violations violations are left after detailed routing; see $report_dir/8_eco.drc.rpt"
+  exit 1
+}
