@@ -314,3 +314,8 @@ clean-place:
 	rm -rf $(PLACE_DIR) $(STAMP_DIR)/scan $(STAMP_DIR)/floorplan $(STAMP_DIR)/pdn $(STAMP_DIR)/global $(STAMP_DIR)/place
 
 FORCE:
+
+# The README's layout picture, from the routed run's image (ImageMagick)
+picture:
+	@test -f $(LAYOUT_DIR)/7_routed.png || { echo "picture: no $(LAYOUT_DIR)/7_routed.png, run make route"; exit 1; }
+	convert $(LAYOUT_DIR)/7_routed.png -resize 900x -strip PNG8:doc/images/routed.png

@@ -310,9 +310,12 @@ table's lookup and live pointer, and the enable registers are left
 ungated.
 
 LVT is the main flavour, and SLVT is allowed on at most 25% of the
-cells. Every flop but the reset synchronizers is a scan flop. The 9,539
-scan flops are stitched by placement into 22 chains (``SCAN_CHAINS``) of
-about 434 flops, which leaves 10% of room under the limit of 500.
+cells. Every flop but the four reset synchronizer flops is a scan flop.
+The 9,540 scan flops are stitched by placement into 22 chains
+(``SCAN_CHAINS``). The configuration domain's 73 flops, which are clocked
+behind the test clock mux, form a chain of their own, and the core's 9,467
+fill the other 21 with at most 451 each, which leaves about 10% of room under
+the limit of 500.
 
 Clock trees
 -----------

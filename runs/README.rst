@@ -21,6 +21,9 @@ First routed run                0a91767   routing     -8.9     -43.6      -12.0 
 Second routed run               14903f5   routing     +27.7    0          +3.8   0         0     \-
                                 with 3
                                 settings
+Third routed run                35cef76   routing     -23.8    -82.7      +5.7   0         0     \-
+Fourth routed run               c5d89c5   routing     +19.5    0          +1.6   0         0     14,911
+Fourth routed run, sign-off     c5d89c5   sign-off    +19.5    0          +1.6   0         0     \-
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -34,6 +37,12 @@ records:
   and hold misses and their causes.
 * ``second_route.rst``: the second routed run, with the hold and setup
   margins and the macro clock level that met setup and hold.
+* ``first_signoff.rst``: the first whole sign-off runs, from the seven
+  failing checks of the second routed run to ``SIGNOFF PASS`` on the
+  fourth.
 
-The DRC column counts the router's own violations. The kit's DRC deck has
-not been run yet.
+The DRC column counts the router's own violations, and on the sign-off
+row the deck's. Routed rows take the flow's per-corner reports (one
+corner a session, with the routed parasitics), and the sign-off row the
+command's own extraction. The area of the fourth run is that of the
+routed database's area report.

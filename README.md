@@ -9,50 +9,59 @@ level, `wetzlar_hist`, on ASAP7 at 1.06 GHz, with twenty
 `fakeregfile_64x64` two-port macros: sixteen for the histograms and four
 for the event ring.
 
-![Placed block, flops coloured by unit](doc/images/placed_units.png)
+![Routed block](doc/images/routed.png)
 
-The picture shows the placed block of commit `14903f5` (`make place`,
-drawn by `scripts/unit_map.py`): histogram macros in facing pairs along
+The picture shows the routed block of the fourth routed run (commit
+`c5d89c5`, `make gds`, drawn by the routing step without the supply nets
+and reduced by `make picture`): histogram macros in facing pairs along
 the north and south edges with each channel's logic between them, the
-ring macros in the middle band, the input FIFO (orange) at the west
-edge, the ring logic (red), the channels (green and cyan) and the
-read-out collector (blue) at the east edge.
+four ring macros in the middle band, the event pins on the west edge, the
+read-out pins on the east edge and the AXI pins on the south edge.
+`doc/images/placed_units.png` colours the placed flops by unit.
 
-**Status.** The RTL, testbench, reference model, Murphi models and the
-flow are in place, and the flow reaches a routed GDS that meets setup
-and hold at SS, TT and FF in the flow's own reports. The block is not
-signed off: no full sign-off run has been made yet, the port registers
-are up to 67 ps off the mean clock arrival, the idle power ratio
-estimated at placement is over its limit, and the RTL is not frozen.
-Open items stand in `signoff/pending`.
+**Status.** The block is signed off on the fourth routed run:
+`signoff run signoff/wetzlar_hist.toml` gave `SIGNOFF PASS` in both modes
+(`runs/excerpts/signoff_run4.txt`), and every own check of `make
+own-checks` passed (`runs/excerpts/own_checks_run4.txt`). `signoff/pending`
+is empty. The run record is `runs/first_signoff.rst`.
+
+**RTL freeze.** The RTL is frozen at commit `96c6986` (the shot table's
+clock gate, the last change that a run called for). From there on an RTL
+change needs a reason from a report, a review or a failing test. The die
+outline is fixed at 202.50 x 135.00 um (`DIE_SIZE`).
 
 ## Targets and results
 
-The function and placement figures come from the CI run (`make test`,
-8 threads) on commit `14903f5`. The routed figures come from the second
-routed run (`runs/second_route.rst`), made on the same commit with the
-settings that are now the defaults.
+The routed and sign-off figures come from the fourth routed run, made
+with `make gds BUILD=build/run4 THREADS=8` at commit `c5d89c5` (RTL of
+`96c6986`), and its sign-off run. The later commits fixed the die outline
+to the one that run computed and added the ECO stage, which finds nothing
+to repair on that database. The function figures are those of the same
+sign-off run.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, SS, func | WNS +33.7 ps, TNS 0 after placement (ideal clocks); +27.7 ps, TNS 0 after routing | CI at `14903f5`; second routed run |
-| Hold at FF, 8 ps uncertainty | +3.8 ps after routing (+2.1 ps at SS) | second routed run |
-| Update latency at most 9 cycles | 8 cycles | bench `latency`, CI at `14903f5` |
+| Core clock 943 ps, setup at SS, `func` | +19.5 ps (TT +99.2 ps, FF +121.6 ps) | sign-off, fourth run |
+| Hold at every corner and mode | +1.6 ps worst (FF), +1.9 ps at SS, +4.9 ps at TT | same |
+| Update latency at most 9 cycles | 8 cycles | bench `latency`, same |
 | First read-out word at most 13 cycles after the shot end | 12 cycles | same |
 | Three events per cycle sustained | 3,150 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
 | One channel alone retires one update per cycle | 1,010 updates per 1,000 cycles | bench `one_channel`, same |
-| Coverage 90% of lines and branches | 100% lines, 99.2% branches | CI at `14903f5` |
+| Coverage 90% of lines and branches | 100% lines, 99.3% branches | same |
 | Mutants: 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | same |
-| About 50,000 cells | 64,233 cells (57,626 without buffers and ties) | CI at `14903f5` |
-| Utilization 52%, outline 1.5:1 | 52.2% at the floorplan, die 202.50 x 135.00 um | CI at `14903f5` |
-| Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no overflow, no router violation | second routed run |
-| SLVT at most 25% of cells | 6.7% of placed cells | CI at `14903f5` (placement area report) |
-| Scan chains of at most 500 flops | 22 chains, 433 to 451 flops | first routed run |
-| Port registers within 5% of the period of the mean clock arrival | 67.4 ps at SS (limit 47 ps) | second routed run |
-| No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI at `14903f5` |
-| No control output unknown after reset (four-state) | none unknown | `make own-xcheck` on the netlist of `00a1f23` |
-| Idle standard-cell power at most 15% of full load | 20.3%, estimated at placement with ideal clocks | `make own-idle-power` on the placed database of `0a91767` |
-| Static IR drop at most 3% per rail | not measured yet | |
+| About 50,000 cells | 64,161 cells (57,534 without buffers and ties) | same |
+| Utilization 52%, outline 1.5:1 | 52.1% at the floorplan, die 202.50 x 135.00 um | fourth run |
+| Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no overflow, no router or DRC violation | sign-off, fourth run |
+| Port registers within 5% of the period of the mean clock arrival | 33.5 ps worst (limit 47 ps) | same |
+| Clock-pin slew at most 60 ps at TT | 26.6 ps | same |
+| Static IR drop at most 3% per rail | 1.71% (12.0 mV) | same |
+| SLVT at most 25% of cells | 6.36% of 77,720 cells | `make own-checks`, fourth run |
+| Scan chains of at most 500 flops | 22 chains, 73 to 451 flops | same |
+| Every chain shifts | all 22 chains | same |
+| No control output unknown after reset (four-state) | none unknown | same |
+| Idle standard-cell power at most 15% of full load | 13.9% (3.794 mW over 27.267 mW at TT) | same |
+| `cfg_clk` balanced with `core_clk` | mean insertion of `core_clk` less `cfg_clk`: -7.0 ps at SS, -5.2 ps at TT | same |
+| No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI |
 
 At `QUEUE_DEPTH` 8, the depth of the original plan, the workload run
 gives 2,932 events per 1,000 cycles, below the three events per cycle
@@ -65,8 +74,9 @@ ring's shot table.
 ## Using the repository
 
 You need the installed tools `yosys`, `openroad`, `verilator`, `iverilog`,
-`klayout`, the ASAP7 platform under `$FLOW_HOME`, and `signoff`, the
-project's sign-off command. `rumur` (Debian package) is needed for
+`klayout`, ImageMagick's `convert` (for `make picture` only), the ASAP7
+platform under `$FLOW_HOME`, and `signoff`, the project's sign-off
+command. `rumur` (Debian package) is needed for
 `make model` only.
 
 | Command | What it does |
@@ -74,7 +84,8 @@ project's sign-off command. `rumur` (Debian package) is needed for
 | `make test` | What CI runs: the sign-off function checks, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
 | `make synth` | Synthesis and the cell count by unit |
 | `make place` | Scan flop swap, floorplan, power grid, placement and reports |
-| `make gds` | Scan stitching, clock trees, routing, extraction and the GDS |
+| `make gds` | Scan stitching, clock trees, routing, extraction, the timing ECO stage and the GDS |
+| `make views` | The hand-off views of a routed run (LEF, Liberty for each corner, netlist, SPEF, GDS, SDC) |
 | `make signoff` | Everything to the GDS, then `signoff run` and the project's own checks |
 | `make own-checks-selftest` | The project's own checks on bad inputs, each of which must fail |
 | `make model` | The two Murphi models and their fault variants (not in CI) |
