@@ -109,20 +109,17 @@ check_placement -verbose
 # A pin next to a new cell can lose its access point (DRT-1231) on a net that was not
 # touched. Take that net's wires off as well and route again.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-                 -output_drc $report_dir/8_eco.drc.rpt -verbose 1} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
+                       -output_drc $report_dir/8_eco.drc.rpt -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
+
   # The error names the pin only in the log
   set pin_name ""
-  set log_file $layout_dir/logs/8_eco.log
-  if {[file exists $log_file]} {
-    set handle [open $log_file]
-    foreach text [split [read $handle] "\n"] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $text -> pin_name
-    }
-    close $handle
-  }
+  regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
   if {$attempt >= 5 || $pin_name eq ""} {
     puts "eco: error: detailed routing stopped: $message"
     exit 1
