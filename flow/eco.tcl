@@ -106,57 +106,95 @@ step_done "repair"
 filler_placement $KIT_FILL_CELLS
 global_connect
 check_placement -verbose
-# A pin next to a new cell can lose its access point (DRT-1231) on a net that was not
-# touched. Take that net's wires off as well and route again.
-for {set attempt 1} {1} {incr attempt} {
+
+# Route until clean. A pin next to a new cell can lose its access point (DRT-1231) on a
+# net that was not touched, and new cells can leave shorts and spacing errors against
+# wires that stay fixed. Take those nets' wires off as well and route again.
+proc count_violations {report} {
+  set count 0
+  set nets {}
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach text [split [read $handle] "\n"] {
+      if {[string match "violation type:*" [string trim $text]]} {
+        incr count
+      }
+      foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
+        dict set nets $name 1
+      }
+    }
+    close $handle
+  }
+  return [list $count [dict keys $nets]]
+}
+
+proc find_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+set report $report_dir/8_eco.drc.rpt
+for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-                       -output_drc $report_dir/8_eco.drc.rpt -verbose 1} message]
+                       -output_drc $report -verbose 1} message]
   set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-
-  # The error names the pin only in the log
-  set pin_name ""
-  regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
-  if {$attempt >= 5 || $pin_name eq ""} {
-    puts "eco: error: detailed routing stopped: $message"
-    exit 1
-  }
-  set slash [string last / $pin_name]
-  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  set iterm NULL
-  if {$inst ne "NULL"} {
-    set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco: error: no net on $pin_name, which has no access point"
-    exit 1
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco: $pin_name had no access point; net [$net getName] is routed again"
-}
-step_done "detailed route"
-
-# Count the router's remaining violations
-set violations 0
-if {[file exists $report_dir/8_eco.drc.rpt]} {
-  set handle [open $report_dir/8_eco.drc.rpt]
-  foreach text [split [read $handle] "\n"] {
-    if {[string match "violation type:*" [string trim $text]]} {
-      incr violations
+  set reroute {}
+  if {$failed} {
+    set pin_name ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
+    if {$pin_name eq ""} {
+      puts "eco: error: detailed routing stopped: $message"
+      exit 1
+    }
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
+      puts "eco: error: no pin $pin_name, which has no access point"
+      exit 1
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    lappend reroute $net
+    puts "eco: $pin_name had no access point"
+  } else {
+    lassign [count_violations $report] violations names
+    puts "eco: router violations $violations after round $round"
+    if {$violations == 0} {
+      break
+    }
+    foreach name $names {
+      set net [find_net $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend reroute $net
+      }
     }
   }
-  close $handle
+  if {$round >= 4 || [llength $reroute] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $reroute {
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco: [llength $reroute] nets routed again"
 }
+if {$failed} {
+  puts "eco: error: detailed routing stopped after $round rounds: $message"
+  exit 1
+}
+step_done "detailed route"
+lassign [count_violations $report] violations names
 puts "eco: router violations $violations"
 
 global_connect
