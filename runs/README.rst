@@ -24,6 +24,8 @@ Second routed run               14903f5   routing     +27.7    0          +3.8  
 Third routed run                35cef76   routing     -23.8    -82.7      +5.7   0         0     \-
 Fourth routed run               c5d89c5   routing     +19.5    0          +1.6   0         0     14,911
 Fourth routed run, sign-off     c5d89c5   sign-off    +19.5    0          +1.6   0         0     \-
+Clean rebuild with ECO,         660c92e   sign-off    +22.3    0          +0.1   0         0     \-
+sign-off
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The

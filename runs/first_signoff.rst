@@ -165,19 +165,56 @@ Of the clock-tree step, the gate alignment took 444 s, since it times
 every register again after each move. Repair at global route took 42
 minutes against 11 in the third run, mostly in setup repair.
 
+Clean rebuild
+-------------
+
+``make signoff BUILD=build/run5 THREADS=8`` then rebuilt everything from
+an empty build folder with the fixed die and the ECO stage (commit
+``660c92e``; the run started at ``1a972a4`` and its ECO stage ran the file
+that ``660c92e`` commits). Its figures equal the fourth run's through
+repair at global route (setup +2.5 ps, hold +4.5 ps), but detailed
+routing came out differently: setup +22.3 ps and hold -2.6 ps in the
+flow's reading. The ECO stage then added two cells, rerouted four nets
+with no router violation, and ended at hold +0.1 ps::
+
+   eco: routed, extracted, setup WNS 22.3 ps TNS 0.0 ps, hold WNS -2.6 ps TNS -3.6 ps
+   eco: 2 instances new or resized
+   eco: router violations 0
+   eco: after the ECO, extracted, setup WNS 22.3 ps TNS 0.0 ps, hold WNS 0.1 ps TNS 0.0 ps
+
+Sign-off of that build gave ``SIGNOFF PASS wetzlar_hist: 29 passed``, the
+record check included (every figure within 2% of the fourth run's):
+
+========================= ========== ========== ==========
+Sign-off figure           SS         TT         FF
+========================= ========== ========== ==========
+Setup slack, ``func``     +22.3 ps   +97.1 ps   +121.1 ps
+Hold slack, both modes    +0.7 ps    +3.5 ps    +0.1 ps
+========================= ========== ========== ==========
+
+Port registers lay 34.6 ps from the mean at worst, the clock skew was
+86.7 ps and the IR drop 1.71%. The own checks of that build had not
+finished when this record was written (``runs/excerpts/signoff_run5.txt``).
+
 What was not run or is left
 ---------------------------
 
 * The fourth run was made before the die outline was fixed in the flow
   settings. The floorplan computed then is the fixed one (same DEF and pin
   order, checked by running the floorplan with the fixed die).
-* The ECO stage came after this run. On the fourth run's routed database
-  it finds nothing to repair and writes the same netlist and DEF. Its
-  repair path was tried on the third run's routed database, whose setup
-  missed by 32.6 ps in the flow's own reading. The first two tries
-  stopped at DRT-1231 in detailed routing, before the retry could read
-  the pin's name; the result of the third try is recorded in the table of
-  runs.
+* The ECO stage came after the fourth run. On its routed database it
+  finds nothing to repair and writes the same netlist and DEF. Its repair
+  path was tried on the third run's routed database, whose setup missed
+  by 32.6 ps in the flow's own reading. The repair (430 new or resized
+  cells) brought setup to -1.4 ps and hold to +11.2 ps, but left 77
+  router violations against fixed wires. Ripping up the nets that the
+  router's report names and routing again cleared all 77 in a separate
+  trial, and the stage now does so. The full stage with that loop had not
+  finished on the third run's database when this record was written.
+* Detailed routing does not repeat exactly between runs at the same
+  thread count: the clean rebuild matched the fourth run up to global
+  route and differed after it.
+* Hold is met by a thin margin, +0.1 ps at FF in the clean rebuild.
 * The fakeregfile macros have only a typical timing view, so paths
   through them are estimates at SS and FF, and their power is the
   Liberty's.

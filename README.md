@@ -23,7 +23,11 @@ read-out pins on the east edge and the AXI pins on the south edge.
 `signoff run signoff/wetzlar_hist.toml` gave `SIGNOFF PASS` in both modes
 (`runs/excerpts/signoff_run4.txt`), and every own check of `make
 own-checks` passed (`runs/excerpts/own_checks_run4.txt`). `signoff/pending`
-is empty. The run record is `runs/first_signoff.rst`.
+is empty. The run record is `runs/first_signoff.rst`. A clean rebuild
+with `make signoff` at commit `660c92e`, in which the ECO stage mended a
+2.6 ps hold miss, also gave `SIGNOFF PASS` (setup +22.3 ps at SS, hold
++0.1 ps at FF, `runs/excerpts/signoff_run5.txt`). Hold is met by a thin
+margin in both runs.
 
 **RTL freeze.** The RTL is frozen at commit `96c6986` (the shot table's
 clock gate, the last change that a run called for). From there on an RTL
