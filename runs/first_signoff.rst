@@ -193,8 +193,10 @@ Hold slack, both modes    +0.7 ps    +3.5 ps    +0.1 ps
 ========================= ========== ========== ==========
 
 Port registers lay 34.6 ps from the mean at worst, the clock skew was
-86.7 ps and the IR drop 1.71%. The own checks of that build had not
-finished when this record was written (``runs/excerpts/signoff_run5.txt``).
+86.7 ps and the IR drop 1.71%. The own checks of that build all passed,
+with an idle ratio of 13.9% (3.792 mW over 27.265 mW) and ``core_clk``
+7.2 ps ahead of ``cfg_clk`` at SS, so ``make signoff`` passed as a whole
+(``runs/excerpts/signoff_run5.txt``).
 
 What was not run or is left
 ---------------------------

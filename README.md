@@ -27,7 +27,7 @@ is empty. The run record is `runs/first_signoff.rst`. A clean rebuild
 with `make signoff` at commit `660c92e`, in which the ECO stage mended a
 2.6 ps hold miss, also gave `SIGNOFF PASS` (setup +22.3 ps at SS, hold
 +0.1 ps at FF, `runs/excerpts/signoff_run5.txt`). Hold is met by a thin
-margin in both runs.
+margin in both runs. The own checks of the rebuild passed as well (idle ratio 13.9%).
 
 **RTL freeze.** The RTL is frozen at commit `96c6986` (the shot table's
 clock gate, the last change that a run called for). From there on an RTL
