@@ -12,7 +12,9 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Power and static drop at the slow corner of the targets
 [power]
+corner = "SS"
 macro_mw.fakeregfile_64x64 = 1.2
 
 [timing]
@@ -101,3 +103,8 @@ max = 9
 [[goal]]
 figure = "bench_max_readout_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 202.50 x 135.00 um, 1.5:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 27338
