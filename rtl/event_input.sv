@@ -172,13 +172,13 @@ module event_input
     end
   end
 
-  // Load the data whenever the offer register is free, whether or not a beat
-  // arrives, so that the late acceptance only sets the valid flag
+  // Load the data only with a beat, so that the idle bus does not toggle the
+  // offer register and the allocator's lanes behind it
   always_ff @(posedge clk) begin
-    if (offer_free) begin
+    if (offer_loads) begin
       offer_beat <= queued ? queued_beat : {window, ev_data};
       offer <= queued ? dequeued : arriving;
-    end else if (redecode) begin
+    end else if (!offer_free && redecode) begin
       offer <= continued;
     end
   end
