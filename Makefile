@@ -41,13 +41,13 @@ export THREADS KIT_TCL DESIGN_TOP MACRO_HALO PLACE_DENSITY MIN_ROUTING_LAYER MIN
   MAX_ROUTING_LAYER DONT_USE_CELLS
 export QT_QPA_PLATFORM := offscreen
 
-.PHONY: all kit synth scan floorplan pdn global place stitch cts route eco gds signoff ci-flow check-stages check-placed \
+.PHONY: all kit synth scan floorplan pdn global place stitch cts route eco leakage gds signoff ci-flow check-stages check-placed \
   check-stage-selftest check-floorplan test test-function test-early help clean-place clean-layout FORCE
 
 all: place
 
 help:
-	@echo "make kit | synth | scan | floorplan | pdn | global | place | stitch | cts | route | eco | gds | signoff"
+	@echo "make kit | synth | scan | floorplan | pdn | global | place | stitch | cts | route | eco | leakage | gds | signoff"
 	@echo "make ci-flow | check-floorplan | model | test"
 
 -include flow/checks.mk
@@ -229,19 +229,35 @@ $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@grep "^eco:" $(LAYOUT_DIR)/logs/8_eco.log
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/8_eco.spef)
 
+LEAKAGE_SETTINGS = --setting LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
+  --setting LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN) --setting "LEAKAGE_STEPS=$(LEAKAGE_STEPS)"
+export LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_STEPS
+
+# Leakage recovery: slower flavours on the routed cells that have the slack
+leakage: $(LAYOUT_DIR)/9_leakage.odb
+
+$(STAMP_DIR)/leakage: $(LAYOUT_DIR)/8_eco.odb flow/leakage.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^) $(LEAKAGE_SETTINGS)
+
+$(LAYOUT_DIR)/9_leakage.odb: $(STAMP_DIR)/leakage
+	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/8_eco.odb SPEF_FILE=$(LAYOUT_DIR)/8_eco.spef SDC_FILE=$(FUNC_SDC) \
+	  $(call LAYOUT_LOGGED,9_leakage,flow/leakage.tcl)
+	@grep "^leakage:" $(LAYOUT_DIR)/logs/9_leakage.log
+	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/9_leakage.spef)
+
 # Layout stream and the final database
 gds: $(FINAL_DIR)/wetzlar_hist.gds
 
-$(STAMP_DIR)/gds: $(LAYOUT_DIR)/8_eco.odb flow/stream_gds.py $(KIT_TCL) FORCE
+$(STAMP_DIR)/gds: $(LAYOUT_DIR)/9_leakage.odb flow/stream_gds.py $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(FINAL_DIR)/wetzlar_hist.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_DIR)/8_eco.odb $(FINAL_DIR)/wetzlar_hist.odb
-	cp $(LAYOUT_DIR)/8_eco.v $(FINAL_DIR)/wetzlar_hist.v
-	cp $(LAYOUT_DIR)/8_eco.spef $(FINAL_DIR)/wetzlar_hist.spef
-	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/8_eco.def --top $(DESIGN_TOP) --out $@ \
-	  2>&1 | tee $(LAYOUT_DIR)/logs/9_gds.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(LAYOUT_DIR)/9_leakage.odb $(FINAL_DIR)/wetzlar_hist.odb
+	cp $(LAYOUT_DIR)/9_leakage.v $(FINAL_DIR)/wetzlar_hist.v
+	cp $(LAYOUT_DIR)/9_leakage.spef $(FINAL_DIR)/wetzlar_hist.spef
+	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/9_leakage.def --top $(DESIGN_TOP) --out $@ \
+	  2>&1 | tee $(LAYOUT_DIR)/logs/10_gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Sign-off run and the project's own checks; both run, and either fails the target
 signoff: $(FINAL_DIR)/wetzlar_hist.gds

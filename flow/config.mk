@@ -53,8 +53,16 @@ ROUTE_SETUP_MARGIN ?= 10
 ROUTE_SLEW_MARGIN ?= 20
 ROUTE_CAP_MARGIN ?= 20
 
-# Timing ECO on the routed database: repair only where the flow reads a miss (ps)
+# Timing ECO on the routed database (ps). The hold margin covers the largest
+# reading of the ECO's timing over sign-off's on the same database, and the
+# hold that the leakage step's smaller input pins take from a driver.
 ECO_SETUP_MARGIN ?= 0
-ECO_HOLD_MARGIN ?= 0
+ECO_HOLD_MARGIN ?= 5
+
+# Leakage recovery after the ECO: slower flavours where setup at SS keeps its
+# margin, in steps of slack (ps)
+LEAKAGE_SETUP_MARGIN ?= 15
+LEAKAGE_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
+LEAKAGE_STEPS ?= 300 200 150 110 80 60 45 35 28
 DETAILED_ROUTE_ITERATIONS ?= 64
 ROUTE_STOP_WNS ?= -100

@@ -11,9 +11,12 @@ from pathlib import Path
 
 WITHDRAWN = "fakeregfile_128x64"
 MACRO = "fakeregfile_64x64"
-FLAVOURS = {"LVT": "L", "SLVT": "SL"}
+FLAVOURS = {"LVT": "L", "SLVT": "SL", "RVT": "R"}
+# Synthesis and repair map to these; RVT serves only leakage recovery after routing
+FILL_FLAVOURS = ("L", "SL")
 CORNERS = ["SS", "TT", "FF"]
-LIB_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
+# Liberty groups with the release that the platform reads
+LIB_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SIMPLE": "211120", "SEQ": "220123"}
 
 
 def log(message):
@@ -115,8 +118,8 @@ def main():
         corner_libs = []
         for flavour in FLAVOURS:
             flavour_libs = []
-            for group in LIB_GROUPS:
-                source = single(lib_dir, f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_2*.lib*")
+            for group, release in LIB_GROUPS.items():
+                source = single(lib_dir, f"asap7sc7p5t_{group}_{flavour}_{corner}_nldm_{release}.lib*")
                 flavour_libs.append(copy_liberty(source, lib_out))
             variables[f"KIT_LIB_{corner}_{flavour}"] = flavour_libs
             variables[f"KIT_SEQ_LIB_{corner}_{flavour}"] = [flavour_libs[-1]]
@@ -178,7 +181,7 @@ def main():
     variables["KIT_TAP_CELL"] = ["TAPCELL_ASAP7_75t_L"]
     variables["KIT_TIEHI_CELL_AND_PORT"] = ["TIEHIx1_ASAP7_75t_L", "H"]
     variables["KIT_TIELO_CELL_AND_PORT"] = ["TIELOx1_ASAP7_75t_L", "L"]
-    variables["KIT_FILL_CELLS"] = [f"{cell}{tag}" for tag in FLAVOURS.values() for cell in
+    variables["KIT_FILL_CELLS"] = [f"{cell}{tag}" for tag in FILL_FLAVOURS for cell in
                                    ["FILLERxp5_ASAP7_75t_", "FILLER_ASAP7_75t_", "DECAPx1_ASAP7_75t_",
                                     "DECAPx2_ASAP7_75t_", "DECAPx4_ASAP7_75t_", "DECAPx6_ASAP7_75t_",
                                     "DECAPx10_ASAP7_75t_"]]

@@ -6,12 +6,13 @@ set corner $::env(CORNER)
 set out_file $::env(REPORT_FILE)
 
 # Read one corner's views, as sign-off does, so that no generated clock mixes corners
-foreach lib [concat [set KIT_LIB_${corner}_LVT] [set KIT_LIB_${corner}_SLVT] $KIT_MACRO_LIB] {
+foreach lib [concat [set KIT_LIB_${corner}_LVT] [set KIT_LIB_${corner}_SLVT] [set KIT_LIB_${corner}_RVT] $KIT_MACRO_LIB] {
   read_liberty $lib
 }
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
-set ::test_inputs_free 0
+# Test inputs free times the scan paths in the functional mode too, as the ECO's hold repair does
+set ::test_inputs_free [expr {[info exists ::env(TEST_INPUTS_FREE)] ? $::env(TEST_INPUTS_FREE) : 0}]
 read_sdc $::env(SDC_FILE)
 source [lindex $KIT_SET_RC_TCL 0]
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {

@@ -8,7 +8,7 @@ source $::env(KIT_TCL)
 # Read every standard cell of the typical corner with its function. The
 # clock gates have a statetable that Yosys cannot read, so they are
 # skipped here and modelled by hand.
-set libs [concat $KIT_LIB_TT_LVT $KIT_LIB_TT_SLVT]
+set libs [concat $KIT_LIB_TT_LVT $KIT_LIB_TT_SLVT $KIT_LIB_TT_RVT]
 foreach lib $libs {
   puts "cell_models: reading $lib"
   read_liberty -ignore_miss_func -overwrite $lib

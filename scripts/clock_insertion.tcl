@@ -2,7 +2,7 @@
 
 source $::env(KIT_TCL)
 set corner $::env(CORNER)
-foreach lib [concat [set KIT_LIB_${corner}_LVT] [set KIT_LIB_${corner}_SLVT] $KIT_MACRO_LIB] {
+foreach lib [concat [set KIT_LIB_${corner}_LVT] [set KIT_LIB_${corner}_SLVT] [set KIT_LIB_${corner}_RVT] $KIT_MACRO_LIB] {
   read_liberty $lib
 }
 read_db $::env(CLOCK_DB)
