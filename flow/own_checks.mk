@@ -67,7 +67,7 @@ own-vt-share:
 	$(if $(filter %.odb,$(OWN_VT_INPUT)),$(OWN_OPENROAD_PYTHON),$(PYTHON3)) scripts/vt_share.py $(OWN_VT_INPUT) \
 	  --max-pct $(OWN_SLVT_MAX_PCT)
 
-# Standard-cell power at idle over full load, from the workload run
+# Standard-cell power at idle over full load, from the workload run, judged at SS
 own-idle-power: $(OWN_MODELS)
 	$(PYTHON3) scripts/idle_power.py --netlist $(OWN_NETLIST) --db $(OWN_DB) $(if $(OWN_SPEF),--spef $(OWN_SPEF)) \
 	  $(if $(filter 1,$(OWN_CLOCK_TREE)),--clock-tree) --models $(OWN_MODELS) --kit $(KIT_TCL) --sdc $(FUNC_SDC) \
@@ -149,5 +149,9 @@ own-checks-selftest: $(OWN_MODELS) $(OWN_PLACED_NETLIST)
 	$(call own_expect,power_no_windows,printed no FIGURE load_start_ns,\
 	  $(PYTHON3) scripts/idle_power.py --netlist $(OWN_PLACED_NETLIST) --db $(PLACE_DIR)/4_placed.odb \
 	  --models $(OWN_MODELS) --kit $(KIT_TCL) --sdc $(FUNC_SDC) --max-pct $(OWN_IDLE_MAX_PCT) --test smoke \
+	  --threads $(OWN_THREADS) --out $(OWN_DIR)/power/$(call OWN_TAG,$(OWN_PLACED_NETLIST)))
+	$(call own_expect,power_over_limit,FAIL idle,\
+	  $(PYTHON3) scripts/idle_power.py --netlist $(OWN_PLACED_NETLIST) --db $(PLACE_DIR)/4_placed.odb \
+	  --models $(OWN_MODELS) --kit $(KIT_TCL) --sdc $(FUNC_SDC) --max-pct 5 \
 	  --threads $(OWN_THREADS) --out $(OWN_DIR)/power/$(call OWN_TAG,$(OWN_PLACED_NETLIST)))
 	@echo "own-checks-selftest: PASS, every check failed on its bad input"

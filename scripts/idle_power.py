@@ -17,6 +17,33 @@ OWN_CELLS = "tb/xcheck/kit_cells.v"
 SCOPE = "wetzlar_hist_tb/dut"
 WINDOWS = (("load", "load_start_ns", "load_end_ns"), ("idle", "idle_start_ns", "idle_end_ns"))
 GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
+CORNERS = ("SS", "TT", "FF")
+JUDGED_CORNER = "SS"
+
+# Unit of an instance by its name, first match wins. Logic that synthesis left
+# unnamed is counted on its own, since flat netlists keep only register names.
+UNITS = [
+    ("channel update", r"^g_chan\[\d\]\.u_chan\.u_update\."),
+    ("channel queue", r"^g_chan\[\d\]\.u_chan\.u_queue\."),
+    ("channel merge", r"^g_chan\[\d\]\.u_chan\.u_merge\."),
+    ("channel, other", r"^g_chan\["),
+    ("shot table", r"^u_frontend\.u_ring\.u_shots\."),
+    ("event ring", r"^u_frontend\.u_ring\."),
+    ("input and FIFO", r"^u_frontend\.u_input\."),
+    ("allocator", r"^u_frontend\.u_allocator\."),
+    ("front-end control", r"^u_frontend\."),
+    ("read-out", r"^u_readout\."),
+    ("AXI registers", r"^u_axi\."),
+    ("counters", r"^u_counters\."),
+    ("reset and clock control", r"^u_(core_rst_sync|cfg_rst_sync|clk_mux|cfg_clock)"),
+    ("clock tree", r"^(clkbuf|clkload|delaybuf|load_slew|\w+_clock_delay|macro_clock_buffer|regs_)"),
+    ("hold buffers", r"^hold\d"),
+    ("port buffers", r"^(input|output)\d"),
+    ("repair buffers", r"^(place|rebuffer|split|clone|wire|max_cap|max_length|eco)\d"),
+    ("fill, decap and taps", r"^(FILLER|TAP_)"),
+    ("unnamed logic", r"^_\d+_$"),
+    ("other", r""),
+]
 
 # Bound into the bench, which stays as it is, to write the VCD
 DUMP_MODULE = """// VCD of the design under test
@@ -187,39 +214,58 @@ def slice_vcd(vcd, windows, out):
     return outputs
 
 
-def window_power(args, name, vcd, out):
-    """Power of one window in an OpenROAD run of its own."""
-    report = os.path.join(out, f"{name}.power.rpt")
+def start_window_power(args, name, corner, vcd, out):
+    """Start the power run of one window at one corner, in an OpenROAD session of its own."""
+    tag = f"{name}.{corner}"
+    report = os.path.join(out, f"{tag}.power.rpt")
+    instances = os.path.join(out, f"{tag}.instances.txt") if corner == JUDGED_CORNER else ""
+    for stale in (report, instances):
+        if stale and os.path.exists(stale):
+            os.remove(stale)
     environment = dict(os.environ, KIT_TCL=args.kit, POWER_DB=args.db, POWER_SDC=args.sdc,
                        POWER_SPEF=args.spef or "", POWER_VCD=vcd, POWER_SCOPE=SCOPE, POWER_REPORT=report,
-                       POWER_CLOCK_TREE="1" if args.clock_tree else "0")
-    command = ["openroad", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", "scripts/idle_power.tcl"]
-    log(f"{name} window: " + " ".join(command))
+                       POWER_CLOCK_TREE="1" if args.clock_tree else "0", POWER_CORNER=corner,
+                       POWER_INSTANCES=instances)
+    command = ["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", "scripts/idle_power.tcl"]
+    log(f"{tag}: " + " ".join(command))
+    handle = open(os.path.join(out, f"{tag}.openroad.log"), "w")
+    process = subprocess.Popen(command, env=environment, stdout=handle, stderr=subprocess.STDOUT, text=True)
+    return {"name": name, "corner": corner, "tag": tag, "report": report, "instances": instances,
+            "process": process, "handle": handle, "log": handle.name}
+
+
+def finish_window_power(args, run):
+    """Wait for one power run and read its groups."""
+    name, tag, report = run["name"], run["tag"], run["report"]
     try:
-        process = subprocess.run(command, env=environment, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                                 text=True, timeout=args.timeout)
+        run["process"].wait(timeout=args.timeout)
     except subprocess.TimeoutExpired:
-        fail(f"openroad timed out after {args.timeout} s on the {name} window")
-    with open(os.path.join(out, f"{name}.openroad.log"), "w") as handle:
-        handle.write(process.stdout)
-    for line in process.stdout.splitlines():
+        run["process"].kill()
+        fail(f"openroad timed out after {args.timeout} s on {tag}")
+    run["handle"].close()
+    with open(run["log"]) as handle:
+        output = handle.read()
+    for line in output.splitlines():
         if line.startswith("idle_power:") or "Error" in line or line.startswith("[ERROR"):
             print(line, flush=True)
-    if process.returncode != 0:
-        fail(f"openroad failed with exit {process.returncode} on the {name} window")
+    if run["process"].returncode != 0:
+        fail(f"openroad failed with exit {run['process'].returncode} on {tag}")
     if not os.path.isfile(report):
-        fail(f"openroad wrote no report for the {name} window")
+        fail(f"openroad wrote no report for {tag}")
+    if run["instances"] and not os.path.isfile(run["instances"]):
+        fail(f"openroad wrote no instance powers for {tag}")
+    process = argparse.Namespace(stdout=output)
 
     # Pins with activity from the window, against every pin that power counts
     annotated = re.search(r"^vcd\s+(\d+)$", process.stdout, flags=re.M)
     unannotated = re.search(r"^unannotated\s+(\d+)$", process.stdout, flags=re.M)
     if annotated is None or unannotated is None:
-        fail(f"OpenROAD reported no activity annotation for the {name} window")
+        fail(f"OpenROAD reported no activity annotation for {tag}")
     annotated, unannotated = int(annotated.group(1)), int(unannotated.group(1))
     share = 100.0 * annotated / max(1, annotated + unannotated)
-    log(f"{name} window: activity from the VCD on {annotated} of {annotated + unannotated} pins ({share:.1f}%)")
+    log(f"{tag}: activity from the VCD on {annotated} of {annotated + unannotated} pins ({share:.1f}%)")
     if share < args.min_annotated_pct:
-        fail(f"{name} window: only {share:.1f}% of the pins have activity from the VCD, "
+        fail(f"{tag}: only {share:.1f}% of the pins have activity from the VCD, "
              f"at least {args.min_annotated_pct:g}% needed")
 
     # Read the power groups
@@ -236,10 +282,62 @@ def window_power(args, name, vcd, out):
         fail(f"{report} has no row for {', '.join(missing)}")
     total = groups["Total"][3]
     cells = total - groups["Macro"][3] - groups["Pad"][3]
-    log(f"{name} window: total {total * 1e3:.3f} mW, macros {groups['Macro'][3] * 1e3:.3f} mW, "
+    leakage = sum(groups[group][2] for group in ("Sequential", "Combinational", "Clock"))
+    log(f"{tag}: total {total * 1e3:.3f} mW, macros {groups['Macro'][3] * 1e3:.3f} mW, "
         f"standard cells {cells * 1e3:.3f} mW (sequential {groups['Sequential'][3] * 1e3:.3f}, "
-        f"combinational {groups['Combinational'][3] * 1e3:.3f}, clock {groups['Clock'][3] * 1e3:.3f})")
+        f"combinational {groups['Combinational'][3] * 1e3:.3f}, clock {groups['Clock'][3] * 1e3:.3f}, "
+        f"of which leakage {leakage * 1e3:.3f})")
     return cells
+
+
+def read_instances(path):
+    powers = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 6:
+                fail(f"cannot read '{line.strip()}' in {path}")
+            powers[fields[0]] = (fields[1], [float(value) for value in fields[2:]])
+    if not powers:
+        fail(f"{path} holds no instance")
+    return powers
+
+
+def unit_table(idle_file, load_file, out):
+    """Standard-cell power by unit at the judged corner, dynamic and leakage, for both windows."""
+    idle, load = read_instances(idle_file), read_instances(load_file)
+    if set(idle) != set(load):
+        fail(f"{idle_file} and {load_file} name different instances")
+    patterns = [(unit, re.compile(pattern)) for unit, pattern in UNITS]
+    table = {unit: [0, 0.0, 0.0, 0.0, 0.0] for unit, _ in UNITS}
+    for name, (master, idle_power) in idle.items():
+        if master.startswith("fakeregfile"):
+            continue
+        unit = next(unit for unit, pattern in patterns if pattern.search(name))
+        row = table[unit]
+        load_power = load[name][1]
+        row[0] += 1
+        row[1] += idle_power[0] + idle_power[1]
+        row[2] += idle_power[2]
+        row[3] += load_power[0] + load_power[1]
+        row[4] += load_power[2]
+    lines = [f"{'Unit':24s} {'Cells':>7s} {'Idle dyn':>9s} {'Idle leak':>9s} {'Load dyn':>9s} {'Load leak':>9s}",
+             f"{'':24s} {'':>7s} {'(uW)':>9s} {'(uW)':>9s} {'(uW)':>9s} {'(uW)':>9s}"]
+    total = [0, 0.0, 0.0, 0.0, 0.0]
+    for unit, row in sorted(table.items(), key=lambda item: -(item[1][1] + item[1][2])):
+        if row[0] == 0:
+            continue
+        lines.append(f"{unit:24s} {row[0]:7d} {row[1] * 1e6:9.1f} {row[2] * 1e6:9.1f} {row[3] * 1e6:9.1f} "
+                     f"{row[4] * 1e6:9.1f}")
+        total = [a + b for a, b in zip(total, row)]
+    lines.append(f"{'Standard cells':24s} {total[0]:7d} {total[1] * 1e6:9.1f} {total[2] * 1e6:9.1f} "
+                 f"{total[3] * 1e6:9.1f} {total[4] * 1e6:9.1f}")
+    path = os.path.join(out, f"units.{JUDGED_CORNER}.txt")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    log(f"power by unit at {JUDGED_CORNER}, written to {path}:")
+    for line in lines:
+        print(f"  {line}", flush=True)
 
 
 def main():
@@ -277,14 +375,33 @@ def main():
     binary = build(args, args.out)
     vcd, windows = simulate(args, binary, args.out)
     sliced = slice_vcd(vcd, windows, args.out)
-    power = {name: window_power(args, name, sliced[name], args.out) for name, _, _ in WINDOWS}
+    # Every window at every corner, a few sessions at a time
+    pending = [(name, corner) for corner in CORNERS for name, _, _ in WINDOWS]
+    running, runs = [], []
+    while pending or running:
+        while pending and len(running) < max(1, args.threads):
+            name, corner = pending.pop(0)
+            running.append(start_window_power(args, name, corner, sliced[name], args.out))
+        run = running.pop(0)
+        run["cells"] = finish_window_power(args, run)
+        runs.append(run)
+    power = {(run["name"], run["corner"]): run["cells"] for run in runs}
 
-    if power["load"] <= 0:
-        fail("standard-cell power at full load is not positive")
-    ratio = 100.0 * power["idle"] / power["load"]
+    unit_table(*(next(run["instances"] for run in runs if run["name"] == name and run["corner"] == JUDGED_CORNER)
+                 for name in ("idle", "load")), args.out)
+
+    ratios = {}
+    for corner in CORNERS:
+        if power[("load", corner)] <= 0:
+            fail(f"standard-cell power at full load is not positive at {corner}")
+        ratios[corner] = 100.0 * power[("idle", corner)] / power[("load", corner)]
+        log(f"{corner}: idle {power[('idle', corner)] * 1e3:.3f} mW over load {power[('load', corner)] * 1e3:.3f} mW "
+            f"= {ratios[corner]:.1f}%")
+    ratio = ratios[JUDGED_CORNER]
     verdict = "PASS" if ratio <= args.max_pct else "FAIL"
-    log(f"{verdict} idle {power['idle'] * 1e3:.3f} mW over load {power['load'] * 1e3:.3f} mW = {ratio:.1f}% "
-        f"(limit {args.max_pct:g}%)")
+    log(f"{verdict} idle {power[('idle', JUDGED_CORNER)] * 1e3:.3f} mW over load "
+        f"{power[('load', JUDGED_CORNER)] * 1e3:.3f} mW = {ratio:.1f}% at {JUDGED_CORNER} (limit {args.max_pct:g}%; "
+        + ", ".join(f"{corner} {ratios[corner]:.1f}%" for corner in CORNERS if corner != JUDGED_CORNER) + ")")
     if verdict != "PASS":
         sys.exit(1)
 

@@ -1,7 +1,8 @@
-# Power of one activity window at the typical corner
+# Power of one activity window at one corner
 
 source $::env(KIT_TCL)
-foreach lib [concat $KIT_LIB_TT_LVT $KIT_LIB_TT_SLVT $KIT_MACRO_LIB] {
+set corner $::env(POWER_CORNER)
+foreach lib [concat [set KIT_LIB_${corner}_LVT] [set KIT_LIB_${corner}_SLVT] [set KIT_LIB_${corner}_RVT] $KIT_MACRO_LIB] {
   read_liberty $lib
 }
 read_db $::env(POWER_DB)
@@ -25,3 +26,14 @@ report_activity_annotation
 
 tee -file $::env(POWER_REPORT) -quiet {report_power -digits 6}
 puts "idle_power: wrote $::env(POWER_REPORT)"
+
+# Each instance's power, for the figures by unit
+if {$::env(POWER_INSTANCES) ne ""} {
+  set scene [sta::cmd_scene]
+  set out [open $::env(POWER_INSTANCES) w]
+  foreach inst [get_cells *] {
+    puts $out "[get_full_name $inst] [get_property $inst ref_name] [sta::instance_power $inst $scene]"
+  }
+  close $out
+  puts "idle_power: wrote $::env(POWER_INSTANCES)"
+}
