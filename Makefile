@@ -54,6 +54,7 @@ help:
 -include flow/own_checks.mk
 -include murphi/model.mk
 -include flow/views.mk
+-include formal/formal.mk
 
 # Kit views
 kit: $(KIT_TCL)

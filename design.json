@@ -74,7 +74,7 @@
       "+test=core_reset +seed=14 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=cfg_reset +seed=15",
       "+test=both_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=review +seed=17"
+      "+test=review +seed=17 +then=allocator"
     ]
   },
   "spec": "doc/plan.rst",

@@ -120,13 +120,15 @@ Case files
 ----------
 
 ``tests/gen_cases.py`` writes every case file in ``tests/cases`` from the
-reference model. Run it again after a change to the model or to a case,
-and commit its output with it:
+reference model, except ``allocator.txt``, which
+``tests/cases/gen_allocator.py`` writes. Run them again after a change to
+the model or to a case, and commit their output with them:
 
 .. code-block:: sh
 
    python3 tests/gen_cases.py            # every case
    python3 tests/gen_cases.py parity     # one case
+   python3 tests/cases/gen_allocator.py  # allocator.txt
 
 Each file starts with a line that says it is generated. The commands are
 listed below.
@@ -322,6 +324,121 @@ instead of the marker's grant)                  19, channel 6, bin 4)
 
 Each of the three fails the bench, and the design as committed passes it.
 
+Credit check and queue mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check of the sign-off run on the clean rebuild left five
+survivors. Four are in the allocator's credit check of a segment granted
+beside a replay word of two entries (``segment_fits[2]``), each in one
+channel and for one count of returned credits. The fifth is in the queue
+of channel 6. Each was applied by hand to a copy of the RTL, and every
+bench run passed on each copy.
+
+====== ================================================ ==========================
+Mutant Change                                           Effect
+====== ================================================ ==========================
+0      Channel 1, no credit returned: the test of three A segment with three
+       or more photons inverted                         photons of channel 1 is
+                                                        granted with no room for
+                                                        them, and one with fewer
+                                                        waits a cycle
+96     Channel 5, one credit returned: the credit test  A segment with two
+       of two photons held true                         photons of channel 5 is
+                                                        granted one credit short
+97     Channel 3, no credit returned: the test of four  A segment waits a cycle
+       photons held false                               whenever the word names
+                                                        channel 3 or it has
+                                                        fewer than four credits
+100    Channel 5, one credit returned: the credit       A photon of channel 5
+       threshold of two held true beside two entries    beside two of its
+       of channel 5                                     decrements is granted one
+                                                        credit short
+110    Queue of channel 6: entry 8 written from push    None
+       slot 0 whenever it lies at or beyond the
+       remaining count
+====== ================================================ ==========================
+
+Mutant 97 was reached by five runs and mutant 0 by ``random`` and
+``ring_full``, but only as a segment granted one cycle late, which no run
+checked. Mutants 96 and 100 need a channel that is exactly one credit
+short, with one credit returned in that cycle, when a replay word of two
+entries and a segment could be granted together. A credit granted too
+early does not lose an update at once. The counter stops at zero and the
+queue still has room, but the missing credits add up over a busy period
+until the queue takes more than its 10 entries.
+
+The case ``allocator`` reaches all four, for every channel. It runs in the
+same run as ``review`` (``+then=allocator``), because the bench is limited
+to twelve runs, and each of its parts starts from a core reset with W = 2.
+
+================================ ============================================ ========================
+Part                             Traffic                                      Checked
+================================ ============================================ ========================
+Beside the pair                  A shot of two photons of channel c at the    Read-outs, and the same
+                                 start of a ring word, 1,020 photons of the   read-out latency of the
+                                 other channels, then a beat of four photons  last shot end for every
+                                 of channel c+4, which the full ring admits   c
+                                 only beside the pair as it departs
+Five updates beside the pair     The same with three photons of channel c in  As above (one cycle
+                                 the beat, which must wait a cycle            more)
+Evicting other channels          The ring filled with photons of the other    Read-outs and counts
+                                 channels, then 150 beats of two photons of
+                                 channel c, each evicting two entries
+Evicting own pairs               The ring filled with pairs of channel c,     Read-outs and counts
+                                 then 150 beats of one photon of channel c
+                                 and one of another
+================================ ============================================ ========================
+
+Two commands serve the latency check. ``ROREF`` takes the read-out latency
+of the last shot end as the reference, and ``ROSAME`` fails when the last
+shot end took a different latency. The latency is counted as for the
+``latency`` run, from the edge that accepts the shot end to the edge that
+takes word 0.
+
+On the hand-applied copies, the runs of ``design.json`` give these
+results. Every other run passes on each copy.
+
+====== ===================================================================
+Mutant ``review`` with ``allocator``
+====== ===================================================================
+0      Fails: read-out latency 157 cycles against 156 beside the pair of
+       channel 1, then read-out 79, channel 1, bin 0 (five updates)
+96     Fails: read-out 103, channel 5, bin 12
+97     Fails: read-out latency 157 cycles against 156 beside the pair of
+       channel 3
+100    Fails: read-out 111, channel 5, bin 0
+110    Passes
+====== ===================================================================
+
+With the case in place, sign-off's mutant check catches mutants 0, 96, 97
+and 100 in that run, and mutant 110 is its one survivor.
+
+Mutant 110 cannot be reached. The stuck write lands in entry 8 only while
+the remaining count is 4 or less, so entry 8 then lies beyond the new
+count. The count can pass 8 only from a remaining count of 5 to 8, and the
+push of that cycle writes entry 8 from the right slot. It would take five
+updates in one cycle to reach entry 8 unwritten, and the allocator never
+grants more than four to one queue. ``make formal-mutants`` proves both
+steps with SymbiYosys:
+
+====================================== ===================== ======= ======
+Proof                                  Engine                Result  Time
+====================================== ===================== ======= ======
+Queue and merge stage against the      ``abc pdr``           PASS    9 s
+mutant, from zeros, every output
+The same from any state, the count,    ``abc pdr``           PASS    18 s
+pops, credits and the data in use
+At most four lanes for one channel in  ``smtbmc z3``,        PASS    36 s
+the allocation register                induction depth 5
+====================================== ===================== ======= ======
+
+The queue proof assumes at most four updates a cycle. The allocator proof
+assumes that the segment's photon counts and the replay counts match the
+lanes that they describe, as the input stage and the replay form them. Each
+proof fails as it should on a bad input: the queue proof without its
+assumption or with entry 0 stuck on slot 1, and the allocator proof with
+mutant 0 applied.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -333,7 +450,9 @@ Not covered
   defines flips only for an idle block.
 * Scan shift. The bench holds ``scan_en`` and ``scan_in`` at 0, and uses
   ``test_mode`` only for the configuration clock in capture.
-* Cycle timing under contention. The interface gives latencies only for
-  an idle block and rates only as floors, so an allocator that grants a
-  segment a cycle late in a rare case (for example beside a replay word
-  of three entries) passes every run as long as the rates hold.
+* Cycle timing under contention, apart from the segment beside a replay
+  word of two entries in the case ``allocator``. The interface gives
+  latencies only for an idle block and rates only as floors, so an
+  allocator that grants a segment a cycle late in another rare case (for
+  example beside a replay word of three entries) passes every run as long
+  as the rates hold.

@@ -118,6 +118,8 @@ module wetzlar_hist_tb;
 
   // Run state
   string  test_name = "";
+  string  case_name = "";
+  string  then_name = "";
   int     seed = 1;
   real    period_ns = 0.943;
   longint period_fs = 943000;
@@ -324,6 +326,8 @@ module wetzlar_hist_tb;
 
   // Latency samples
   bit     latency_on = 1'b0;
+  longint last_readout_latency = -1;
+  longint reference_latency = -1;
   longint latency_photon_edge[$];
   int     latency_photon_channel[$];
   int     latency_photon_bin[$];
@@ -601,6 +605,7 @@ module wetzlar_hist_tb;
       if (marker_edges.size() > 0) begin
         longint latency;
         latency = edge_count - marker_edges.pop_front();
+        last_readout_latency = latency;
         if (latency_on)
           readout_latency.push_back(latency);
       end else begin
@@ -1386,6 +1391,7 @@ module wetzlar_hist_tb;
       test_name = "smoke";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("then=%s", then_name));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
     period_fs = longint'(period_ns * 1.0e6);
@@ -1393,7 +1399,8 @@ module wetzlar_hist_tb;
     alt_alive = '1;
     $display("test %s, seed %0d, clk period %0.3f ns, cfg_clk period %0.3f ns", test_name, seed, period_ns, 2 * period_ns);
 
-    path = {"tests/cases/", test_name, ".txt"};
+    case_name = test_name;
+    path = {"tests/cases/", case_name, ".txt"};
     case_file = $fopen(path, "r");
     if (case_file == 0) begin
       fail($sformatf("cannot open %s", path));
@@ -1402,15 +1409,29 @@ module wetzlar_hist_tb;
 
     forever begin
       command = next_token();
-      if (command == "" || command == "END")
-        break;
+      if (command == "" || command == "END") begin
+        // Go on with the case named by +then, in the same run
+        if (then_name == "")
+          break;
+        $fclose(case_file);
+        case_name = then_name;
+        then_name = "";
+        path = {"tests/cases/", case_name, ".txt"};
+        case_file = $fopen(path, "r");
+        if (case_file == 0) begin
+          fail($sformatf("cannot open %s", path));
+          break;
+        end
+        $display("case %s follows at edge %0d", case_name, edge_count);
+        continue;
+      end
       case (command)
         "TEST": begin
           name = next_token();
-          if (name != test_name)
+          if (name != case_name)
             fail($sformatf("case file is for %s", name));
         end
-        "LIMIT": cycle_limit = next_number();
+        "LIMIT": cycle_limit = (edge_count > 0 ? edge_count : 0) + next_number();
         "KNOB": begin
           name = next_token();
           a = next_number();
@@ -1579,6 +1600,19 @@ module wetzlar_hist_tb;
           sram_log_pkg::log_enable = latency_on;
         end
         "FIGLAT": print_latency_figures();
+        "ROREF": begin
+          reference_latency = last_readout_latency;
+          if (reference_latency < 0)
+            fail("ROREF: no read-out latency taken yet");
+          else
+            $display("read-out latency reference: %0d cycles", reference_latency);
+        end
+        "ROSAME": begin
+          if (reference_latency < 0 || last_readout_latency != reference_latency)
+            fail($sformatf("read-out latency %0d cycles, the reference took %0d", last_readout_latency, reference_latency));
+          else
+            $display("read-out latency %0d cycles, as the reference", last_readout_latency);
+        end
         "FIGRATE": begin
           int samples;
           real minimum;
