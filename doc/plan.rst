@@ -372,34 +372,152 @@ buffer tree of three levels.
 Sizes
 -----
 
-The synthesis of the complete RTL at ``QUEUE_DEPTH`` 10 (``make synth``
-at the commit that set 22 scan chains, hierarchical mapping before
-flattening) gives these counts. The flat netlist has 63,352 cells, or
-56,782 without buffers and ties.
+At ``QUEUE_DEPTH`` 10 the block is planned at about 64,000 standard cells
+after synthesis and about 78,000 after routing, besides its twenty macros.
+These figures replace the specification's estimate of about 50,000 cells.
+The frozen RTL (commit ``96c6986``) synthesizes to 64,161 cells, of which
+57,534 are neither buffers nor ties, and the routed block of the fourth
+routed run holds 77,720. Both stay below the specification's ceiling of
+100,000 cells. The depth of 10 is the smallest at which the workload
+meets three events per cycle.
 
-============================ ======== ======== =======
-Unit                         Cells    Flops    Macros
-============================ ======== ======== =======
-Input port register and FIFO 5,329    838      0
-Ring, shot table and replay  14,633   1,518    4
-Allocator and control        4,308    220      0
-Channel pipeline, each       3,656 to 533      2
-                             3,717
-Channel pipelines, 8         29,481   4,264    16
-Read-out collector           12,981   2,599    0
-Counters and AXI slave       904      149      0
-Reset synchronizers and mux  10       4        0
-Total                        67,647   9,592    20
-============================ ======== ======== =======
+Cells by unit
+~~~~~~~~~~~~~
 
-The count is over the planned 50,000 at every queue depth from 4 to 16
-(57,544 at 4 and 70,915 at 16 with the first front end). Two units
-are larger than the plan assumed. The read-out collector holds the output
-register and a skid buffer of four words, because a read slot is free
-again only five edges after it is taken, and the shot table keeps 64
-start pointers with the logic that marks the passed ones. The depth was
-set to 10 because that is the smallest depth at which the workload meets
-three events per cycle.
+The trial is the first synthesis of the complete RTL (commit
+``c905f28``), and the frozen count is that of the frozen RTL. Both were
+made with ``make synth`` at ``QUEUE_DEPTH`` 10. Macros are not counted.
+
+================================ ======= ======= ======= =======
+Unit                             Trial   Frozen  Frozen, Flops,
+                                                 flat    flat
+================================ ======= ======= ======= =======
+Input port register and FIFO     4,713   5,395   4,716   794
+Shot table                       7,618   8,175   7,568   809
+Ring writer, replay and pointers 5,613   7,085   7,392   707
+Allocator and control            3,259   4,310   1,955   218
+Channel pipelines, 8             30,589  29,433  27,289  4,264
+Read-out collector               12,981  12,981  12,979  2,599
+Counters and AXI slave           899     884     838     149
+Reset synchronizers and mux      10      10      6       4
+Scan-out buffers                 0       0       22      0
+Shared by several units          \-      \-      1,396   0
+Total                            65,682  68,273  64,161  9,544
+================================ ======= ======= ======= =======
+
+The trial and frozen columns are the cells-by-unit part of the synthesis
+report, which maps every unit on its own before the design is flattened.
+Their totals exceed the flat netlists (61,893 cells in the trial and
+64,161 frozen), because the flat synthesis optimizes across the unit
+boundaries. In the frozen design it also removes 49 of the 9,593
+registers.
+
+The two flat columns divide the cells of the frozen netlist. A flop,
+clock gate or macro keeps the hierarchical name of its register or
+instance, and so its unit. Every other cell is counted with the unit
+whose registers and output ports it reaches through logic alone. A cell
+that reaches several units goes to the one among them whose registers
+drive it, and is counted as shared where that does not decide. Most of
+the shared cells are the allocator's grant, which loads registers in the
+input port, the ring, the shot table, the allocator and the channels'
+gate enables.
+
+Routed block
+~~~~~~~~~~~~
+
+Placement removes the 6,625 buffers of the synthesis and replaces its 2
+tie cells with one for each constant input. The back end then adds
+buffers for hold, design repair, the ports and the clock trees. The final
+database of the fourth routed run holds these standard cells, counted by
+instance name and master class. Tap and end cells, fill, decap and the
+macros are left out.
+
+============================================== =======
+Cells                                          Count
+============================================== =======
+From the synthesized netlist                   57,534
+Hold buffers                                   12,701
+Design repair (slew, capacitance, long wires)  3,550
+Clock trees (buffers, balancing loads, delay)  1,894
+Tie cells                                      1,328
+Port buffers                                   645
+Scan-chain port buffers                        44
+Timing repair (rebuffering, cloning)           24
+Total                                          77,720
+============================================== =======
+
+The clean rebuild of the same RTL holds two more hold buffers (77,722).
+
+Read-out collector
+~~~~~~~~~~~~~~~~~~
+
+The collector must keep every word that the sweep has read until the peak
+detector takes it. A slot taken by a read at edge ``t`` can be reused by
+a read at ``t+5`` at the earliest. The address is registered at ``t``,
+the macro samples it at ``t+1``, the data is registered after the bank
+select at ``t+2`` and loaded into the output register at ``t+3``, and a
+transfer at ``t+4`` returns the slot through a register. One word a cycle
+therefore needs five slots, the output register and four skid words, each
+of 513 bits (512 data bits and ``ro_last``).
+
+The kit's flops have no load enable, so each skid bit has a mux of two
+gates in front of its flop. The output register chooses among six
+sources (hold, the arriving word or one of the four skid words), which
+takes eight gates a bit. Each write enable and select drives 512 bits
+and needs about two buffers a bit. In the frozen netlist, with each cell
+counted with the registers that it feeds, this comes to about 25 cells
+for each data bit:
+
+============================================ ======== =======
+Part                                         Per bit  Cells
+============================================ ======== =======
+Skid words, flops                            4        2,048
+Skid words, load-enable muxes                8        4,096
+Output register, flops                       1        512
+Output register, six-way select              8        4,096
+Output inverters and port buffers            2        1,028
+Fanout buffers of the enables and selects    2        1,026
+``ro_last``, pointers, credits and sweep     \-       173
+Total                                        25       12,979
+============================================ ======== =======
+
+Shot table
+~~~~~~~~~~
+
+The shot table holds the start of every shot that the window can keep
+and of the current shot. Because the table shifts in the cycle after a
+marker's grant, a window of 64 shots reads entry 63, so the table needs
+64 entries. Each entry is an 11-bit ring pointer and an ``at_live`` flag,
+768 flops in all. The lookup register, ``live``, the registered eviction
+start and the gate enable add 41 flops.
+
+Most of the logic is repeated for every entry:
+
+* Each start bit has a mux of two gates that shifts, holds or clears it.
+* Each flag is set when ``live`` passes its start. This takes two 9-bit
+  equality compares (with the live word and the next word), a subtraction
+  of the low two bits with a compare against the eviction count, and a
+  compare of the entry's number with the lookup index for a move, about
+  43 gates an entry.
+* The lookup of the oldest start in the window is a 64-to-1 mux of 12
+  bits, about 95 gates a bit.
+
+Counted in the same way, the frozen netlist holds about 118 cells an
+entry:
+
+============================================ ========= =======
+Part                                         Per entry Cells
+============================================ ========= =======
+Start pointers, flops                        11        704
+Start pointers, shift-or-hold muxes          22        1,408
+``at_live`` flags, flops                     1         64
+``at_live`` flags, pass detection and update 43        2,758
+Lookup of the oldest start, with register    18        1,160
+Inverters, fanout buffers and shared gates   19        1,246
+``live``, eviction start and clock gate      \-        122
+Logic from ``live`` that the ring also reads \-        106
+Total                                        118       7,568
+============================================ ========= =======
 
 Floorplan
 ---------
@@ -542,3 +660,54 @@ edge, macros in R0 or MY only, signals on M1 to M7 with M8 and M9 for
 the supplies alone, and scan chains of at most 500 flops. Before the
 chains are stitched, it checks that the scan flops divided over the
 ``scan_in`` ports give at most 500 a chain.
+
+Routing and ECO
+~~~~~~~~~~~~~~~
+
+Global routing reserves a quarter of each layer's tracks
+(``ROUTE_LAYER_ADJUSTMENT`` 0.25) and repair there keeps 20% of the
+Liberty slew and capacitance limits free, 10 ps of setup margin and
+25 ps of hold margin, because detailed routing moves the slack of short
+paths by a few picoseconds either way and does not repeat exactly from
+one run to the next. Detailed routing then runs with the router's
+default settings.
+
+The ECO stage (``flow/eco.tcl``) reads the routed database with its
+extracted parasitics at SS and FF and repairs hold with ``scan_en``
+free of its case analysis, so that the shift paths into the scan inputs
+are timed as well as the functional ones. It repairs setup where SS
+reads a miss (``ECO_SETUP_MARGIN`` 0) and hold to a margin of 5 ps
+(``ECO_HOLD_MARGIN``). New and resized cells are legalized with the
+others locked, and the touched nets are routed again until the router
+reports no violation.
+
+The hold margin is derived from two readings of the same database. On
+the clean rebuild of the RTL freeze, the ECO's hold reading equalled
+sign-off's worse mode within 0.1 ps at SS, TT and FF. The leakage step
+below moved a hold path by 0.3 ps through the smaller input pins of the
+slower flavour. The 5 ps covers both with room for the rerouted nets,
+and costs about 15 hold buffers on that database, against 33 for 10 ps.
+The readings of each mode alone differ more, because the functional
+constraints hold ``scan_en`` low and the shift constraints hold it high,
+so each leaves one set of paths out (``scripts/timing_compare.py``).
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+The specification states the idle limit at SS, where leakage is about
+ten times that at TT. After the ECO, ``flow/leakage.tcl`` gives every
+combinational cell that is off the clock network a slower flavour where
+its setup slack allows: SLVT to LVT, and LVT to RVT. It works in steps
+of slack at SS, from 300 ps down to 28 ps above the floor of 15 ps. After
+each step, any swapped cell that now lies on a path under the floor is
+put back, and a step that still misses the floor is put back whole.
+Hold is then read with ``scan_en`` free. A cell on a path under the
+hold floor, and any swapped cell that loads a net of that path, goes
+back to its first flavour, because a slower flavour's smaller input pin
+speeds up the driver before it. Registers, clock gates, the clock tree
+and its dummy loads keep their flavour, so clock arrivals do not move.
+Only masters change, so the wires and parasitics stand and no routing
+is needed.
+
+The RVT cells are used for this step alone. Synthesis and repair map
+to LVT and SLVT, and fill keeps to those two flavours.

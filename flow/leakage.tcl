@@ -200,7 +200,8 @@ for {set round 0} {$round < 8 && [sta::worst_slack -min] < $hold_floor} {incr ro
     break
   }
 }
-slack_summary "after, scan_en free"
+puts [format "leakage: after, scan_en free, hold WNS %.1f ps TNS %.1f ps" [sta::worst_slack -min] \
+  [sta::total_negative_slack -min]]
 set_case_analysis 0 [get_ports scan_en]
 
 # Slack and slew after the swaps, at both corners
