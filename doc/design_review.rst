@@ -5,8 +5,9 @@ The plan was reviewed before design work against the requirements alone.
 Each row below is a fault shown with a failing case, the fix that the
 plan now carries, and the test or run that covers it. Rows R1 to R10 come
 from the first review, rows S1 to S3 from a second reading of the plan,
-and row S4 from the same reading of the change that the idle power
-estimate of the placed trial netlist called for.
+row S4 from the same reading of the change that the idle power
+estimate of the placed trial netlist called for, and row S5 from the
+idle power of the routed block at SS.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +146,15 @@ estimate of the placed trial netlist called for.
      - Bench runs ``workload``, ``ring_full`` and ``review``; the idle
        power check; the two gate-enable mutants listed in the verification
        record.
+   * - S5
+     - The offer register in the input unit took the event bus at every
+       edge where it was free, so random data on an idle bus toggled it,
+       the allocator's lane registers and the crossbar behind them. With
+       the leakage at SS, which is about ten times that at TT, the idle
+       ratio of the routed block was 19.2% at SS against 15%.
+     - High
+     - The offer register loads only when a beat is queued or accepted.
+       After the ECO, combinational cells with setup slack take a slower
+       flavour (SLVT to LVT, LVT to RVT), which cuts leakage at SS.
+     - The idle power check, judged at SS; every bench run, since the
+       bench drives random data on the bus whenever ``ev_valid`` is low.

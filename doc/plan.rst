@@ -307,10 +307,14 @@ eviction, so its enable is loaded from the control's ``shots_soon``
 (a marker's grant, drain or sweep) and from any eviction in the cycle.
 The port register, allocator, control, AXI slave, counters, the shot
 table's lookup and live pointer, and the enable registers are left
-ungated.
+ungated. Their registers hold their data while the block is idle. In
+particular the offer register loads only when a beat is queued or
+accepted, so that an idle bus, whose data is free to change, does not
+toggle the allocator and the crossbar behind it.
 
 LVT is the main flavour, and SLVT is allowed on at most 25% of the
-cells. Every flop but the four reset synchronizer flops is a scan flop.
+cells. After routing, the cells with setup slack to spare take RVT, or
+SLVT cells LVT, to cut leakage at SS (see Leakage recovery). Every flop but the four reset synchronizer flops is a scan flop.
 The 9,540 scan flops are stitched by placement into 22 chains
 (``SCAN_CHAINS``). The configuration domain's 73 flops, which are clocked
 behind the test clock mux, form a chain of their own, and the core's 9,467
