@@ -65,92 +65,218 @@ order is written by the floorplan step and handed over with the views.
 Hand-off views
 --------------
 
-The views of a routed run are written by ``make views`` into
-``build/views/``. The target reads the run's final database, netlist,
-GDS and parasitics as they are and reruns no stage, so you must run
-``make gds`` first. To take the views of another run, name its folder,
-for example ``make views BUILD=build/run2``. The target takes about
-three minutes on two threads, and its logs are in ``build/views/logs/``.
+The views of a routed run are written by ``make views`` into the
+``views`` folder of its build, for example ``make views BUILD=build/run5
+THREADS=3`` into ``build/run5/views/``. The target reads the run's final
+database, netlist, GDS, parasitics and pin order as they are and reruns
+no stage, so you must run ``make gds`` first. It runs up to three
+OpenROAD sessions at a time, which share the ``THREADS`` given, and
+takes about ten minutes on three threads. The logs are in ``logs/`` and
+the intermediate files in ``work/`` of the same folder.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 30 34 12
+   :widths: 30 46 24
 
    * - File
      - Contents
-     - Made by
-     - Corner
-   * - ``wetzlar_hist.lef``
-     - LEF abstract with the signal pins, ``VDD`` and ``VSS`` on M9, and
-       obstructions on M1 to M9
-     - ``write_abstract_lef`` on the final database
-     - none
-   * - ``wetzlar_hist_SS.lib``, ``wetzlar_hist_TT.lib``,
-       ``wetzlar_hist_FF.lib``
-     - Liberty timing model: setup and hold at the inputs, clock to
-       output against the output load, and the insertion delay of ``clk``
-       and ``cfg_clk``
-     - ``write_timing_model`` with the routed parasitics and the
-       functional constraints, one OpenROAD run for each corner
-     - SS, TT, FF (the register-file macro at typical in each)
-   * - ``wetzlar_hist.v``
-     - Final netlist
-     - Copy of ``build/final/wetzlar_hist.v``
-     - none
-   * - ``wetzlar_hist.spef``
-     - Extracted parasitics of the routed block
-     - Copy of ``build/layout/7_routed.spef``, extracted with the kit's
-       single set of RC rules
-     - all
+     - Corner and mode
    * - ``wetzlar_hist.gds``
-     - Layout
-     - Copy of ``build/final/wetzlar_hist.gds``
+     - Layout as signed off, with the twenty register files as empty
+       cells (black boxes). Copy of the final GDS.
      - none
-   * - ``wetzlar_hist_func.sdc``, ``wetzlar_hist_shift.sdc``
-     - Block constraints of the functional and the scan shift mode
-     - Copies of the committed constraints
+   * - ``wetzlar_hist.v``
+     - Final netlist without supply pins. Copy of the final netlist.
+     - none
+   * - ``wetzlar_hist_pg.v``
+     - Final netlist with ``VDD`` and ``VSS`` ports and a ``VDD`` and
+       ``VSS`` connection on every instance, the physical cells included,
+       written by ``write_verilog -include_pwr_gnd`` from the final
+       database
+     - none
+   * - ``wetzlar_hist.lef``
+     - Abstract (see below)
+     - none
+   * - ``wetzlar_hist_MODE_CORNER_late.lib``,
+       ``wetzlar_hist_MODE_CORNER_early.lib``
+     - Late and early timing models (see below)
+     - ``func`` and ``shift``, each at SS, TT and FF
+   * - ``wetzlar_hist.spef``
+     - Extracted parasitics of the routed block, from the kit's single set
+       of RC rules. Copy of the final SPEF.
      - all
+   * - ``wetzlar_hist_func.sdc``, ``wetzlar_hist_shift.sdc``
+     - Block constraints exactly as signed off. Copies of the committed
+       files, which source the sign-off helper.
+     - all
+   * - ``wetzlar_hist_MODE_CORNER.sdc``
+     - Self-contained constraints of one mode (see below)
+     - ``func`` and ``shift``, each at SS, TT and FF
    * - ``pin_order.txt``
-     - Edge, layer and centre of every signal pin
-     - Copy of ``build/place/pin_order.txt``, written only if the
-       floorplan step wrote one
+     - Edge, layer and centre of every signal pin, as the floorplan step
+       wrote it
      - none
 
-Each timing model is written by an OpenROAD run that loads only its own
-corner's standard-cell libraries, because with several corners loaded
-the model takes the slow clock to output at every corner and hides
-hold at the top. The run reads the functional constraints from a
-copy without ``set_driving_cell`` (``build/views/work/func_model.sdc``,
-generated at run time), because ``write_timing_model`` would otherwise
-count the driver of the clock port, about 25 ps, into every arc. The
-models therefore assume ideal edges at the block pins, and your drivers
-are timed at the top. The supply ports, which ``write_timing_model``
-writes as plain input pins, are turned into ``pg_pin`` groups with a
-voltage map at the corner's nominal voltage.
+Abstract
+~~~~~~~~
 
-Note the following limits of the models when you time the block at the
-top:
+The abstract is a ``CLASS BLOCK`` macro of 202.5 by 135 um. Its signal
+pins are the placed pin shapes of the final database, on M4 at the west
+and east edges and on M5 at the south edge. ``VDD`` and ``VSS`` are the
+M9 straps of the grid. M1 to M7 are obstructed over the whole outline,
+except for a clearance of the layer's minimum spacing (24 nm on M4 and
+M5) around each signal pin, so you can reach a pin only on its own layer
+from outside the edge. M8 and M9 keep the obstructions that
+``write_abstract_lef`` draws over the grid straps, and so do the
+threshold-voltage implant layers. A route over the block is therefore
+possible only on M8 and M9 between the straps.
 
-- The derates of the block constraints and the clock uncertainty are
-  left out, so you must apply your own.
-- Clock to output is the late value only, so a hold check at the
-  receiver of a block output is optimistic.
-- Setup and hold are single values, independent of the input and clock
-  slew.
-- ``test_mode`` and ``scan_en`` have no arc, because the functional mode
-  holds them low. The unread inputs and the constant outputs have no
-  arc either.
-- ``rst_n`` and ``cfg_rst_n`` carry a setup check against their clock
-  in place of the 943 ps bound of the constraints. Both are
-  asynchronous, so you can exclude them from timing.
-- There is no model of scan shift.
+Timing models
+~~~~~~~~~~~~~
 
-The target ends by reading the abstract and each model back into
-OpenROAD and by checking every view. The netlist, parasitics, GDS,
-constraints and pin order must equal their sources. The abstract must
-contain a pin for every port bit of the netlist, each on the layer and
-at the point of the pin order, and ``VDD`` and ``VSS`` on M9. Each model
-must contain the cell ``wetzlar_hist`` with exactly the netlist's ports,
-the two supplies, the two clocks, and setup, hold and clock-to-output
-arcs, and no two corners may have the same model. ``make views-selftest``
-breaks each view in turn and fails unless the check rejects every one.
+Each mode and corner has a late and an early model of the cell
+``wetzlar_hist``. Read the late one for maximum delays and the early one
+for minimum delays, for example in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max wetzlar_hist_func_SS_late.lib
+   read_liberty -min wetzlar_hist_func_SS_early.lib
+
+``define_scene`` with ``-liberty_max`` and ``-liberty_min`` does the
+same. Both models contain the following:
+
+* the setup and the hold of every data input against its clock pin, each
+  a single value for a rising and a falling input (setup is taken from
+  the late model and hold from the early one);
+* the clock to output of every output against the output load, as a
+  table from 1.44 to 92.16 fF (late in the late model, early in the
+  early one, with the output slew of the same side);
+* the minimum and maximum insertion delay of ``clk`` and, in ``func``,
+  ``cfg_clk`` (clock tree path arcs), for your clock tree;
+* ``VDD`` and ``VSS`` as ``pg_pin`` groups with the corner's nominal
+  voltage.
+
+The block's own clock tree is already in every setup, hold and clock to
+output, so time the block with propagated clocks. With an ideal clock,
+OpenSTA takes the block's insertion delay out of every clock-to-output
+arc, as for any register behind an ideal clock.
+
+Each model is written by an OpenROAD session that loads the final
+database, the hand-off SPEF and only its own corner's standard-cell
+libraries, because with several corners loaded the model takes the slow
+clock to output at every corner. The session reads the self-contained
+constraints of its mode without ``set_driving_cell``, because
+``write_timing_model`` would otherwise count the driver of the clock port
+into every arc. The models therefore assume ideal edges at the block
+pins. ``write_timing_model`` gives the arcs, the setup and hold values
+and the insertion delays. Its clock-to-output tables look the load up as
+if it were the driver's whole load, which leaves out the block's own
+wire to the pin. A scan output that drives 53 fF inside the block came
+out 45 ps too early at 10 fF at TT. Each clock-to-output table is
+therefore replaced by the late or early arrival that OpenSTA finds on
+the routed block with the table's load on every output, and the output
+pins carry no capacitance of their own. The early clock to output is up
+to 174 ps (SS), 127 ps (TT) and 101 ps (FF) below the late one, on the
+AXI handshake outputs, whose late path runs through the reset AND gate.
+
+The ``shift`` models come from ``flow/sdc/shift.sdc`` in the same way.
+In every model session, as in the sign-off timing, the clock gates'
+CLK-to-GCLK arc is read without its ``when`` condition, because OpenSTA
+otherwise passes no rising edge through a gate whose SE is held at 1,
+and every register behind a root clock gate would be untimed in scan
+shift.
+
+The models leave out the following, so you must add them at the top:
+
+* the derates of the block constraints (5% on cells and nets, and 10% on
+  the register files, whose timing is typical at every corner because
+  they have only a typical view);
+* the clock uncertainty (30 ps setup on ``core_clk``, 55 ps on
+  ``cfg_clk``, 8 ps hold);
+* the input drivers (``BUFx4_ASAP7_75t_L``) and any dependence of setup
+  and hold on the input or clock slew.
+
+``test_mode`` and ``scan_en`` have no arc, because each mode holds them
+constant. The unread inputs and the constant outputs have no arc either.
+``rst_n`` and ``cfg_rst_n`` carry a setup check against their clock in
+place of the 943 ps bound of the constraints, and no hold. Both are
+asynchronous, so you can exclude them from timing. There is no
+combinational path from an input to an output.
+
+Constraints
+~~~~~~~~~~~
+
+The committed constraints source the sign-off helper, which picks the
+register nearest the mean clock arrival at each corner as the reference
+of the port budgets. The self-contained copies replace that call by the
+register it chose, and count the clock tree as built unless
+``::clock_tree_built`` is set to 0 before they are read. Otherwise they
+are the committed text. They use OpenSTA's Tcl commands (``get_name``,
+``all_inputs``) and need only the netlist and the kit's libraries.
+
+===== ====== ================================================== ===========================
+Mode  Corner ``core_clk`` (``scan_clk`` in shift)               ``cfg_clk``
+===== ====== ================================================== ===========================
+func  SS     ``g_chan[5].u_chan.u_merge.merge_delta[3]_reg``    ``u_axi.read_index[4]_reg``
+func  TT     ``g_chan[5].u_chan.u_queue.entry[22]_reg``         ``u_axi.read_index[4]_reg``
+func  FF     ``g_chan[6].u_chan.u_update.sample_delta[23]_reg`` ``u_axi.read_accept_reg``
+shift SS     ``g_chan[4].u_chan.u_update.new_data[24]_reg``     none
+shift TT     ``g_chan[5].u_chan.u_queue.entry[32]_reg``         none
+shift FF     ``u_readout.ro_data[394]_reg``                     none
+===== ====== ================================================== ===========================
+
+The reference registers in the table are the choices for the layout in
+``build/run5``, and they change with every layout.
+
+How the views are checked
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target ends by reading every view back and fails on any error:
+
+* The GDS, netlist, parasitics, committed constraints and pin order must
+  equal their sources byte for byte. The GDS must have the top cell
+  ``wetzlar_hist`` on the die outline, and each of the twenty register
+  files as an empty cell. The SPEF must name the design and close its
+  last net.
+* The supply netlist must hold exactly the instances, masters and signal
+  connections of the plain netlist, with ``VDD`` and ``VSS`` on every
+  instance.
+* The abstract must have the die's size, every port bit as a pin with
+  the placed shapes of the database on a single edge, the edge, layer
+  and point of the pin order, ``VDD`` and ``VSS`` on M9 over every M9
+  strap of their net, M1 to M7 obstructed everywhere outside the pin
+  clearances with no signal pin covered, and every M8 and M9 grid shape
+  under an obstruction or a supply pin. OpenROAD must read it on the
+  kit's technology.
+* Each self-contained copy must read no file and no environment
+  variable. OpenSTA reads it with the hand-off netlist and the kit's
+  libraries of its corner, and must write it back exactly as it writes
+  the committed constraints back when they are read as signed off,
+  on the final database with the parasitics.
+* Each pair of models is parsed and read into OpenSTA on a wrapper
+  netlist that holds only the model. Its setup, hold and early and late
+  clock to output at every port, at the constraints' 10 fF load, must
+  match OpenSTA on the routed block at that corner, timed with the
+  constraints of the model and without derates. Clock to output must
+  agree within 2 ps, and setup and hold within 0.5 ps. Every figure of
+  the routed block must have an arc and every arc a figure. No early
+  clock to output may exceed the late one, and no two corners may have
+  the same model.
+
+For the layout in ``build/run5`` the largest differences were 0.36 ps
+on clock to output (SS), from the interpolation between the table
+loads, and 0.005 ps on setup and hold. ``make views-selftest`` breaks
+each view in turn (22 cases, such as a drawn register file in the GDS, a
+cell without ``VDD``, a pin moved off its edge, a hole in the M3
+obstruction, a slower clock to output, an early model equal to the late
+one, and constraints that source a file) and fails unless the check
+rejects every one.
+
+Note that the routed-block figures come from the same OpenROAD session
+that writes the model, before the model is written, and that the
+clock-to-output tables are built from the same kind of figures. The
+check of the clock to output therefore confirms the files and their
+interpolation, while setup and hold are compared between two different
+computations (``write_timing_model`` and the path ends of the routed
+block).
