@@ -214,8 +214,9 @@ $(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route
 	@grep "^route:" $(LAYOUT_DIR)/logs/7_routed.log
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/7_routed.spef)
 
-ECO_SETTINGS = --setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+ECO_SETTINGS = --setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --setting ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  --setting ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
@@ -230,9 +231,10 @@ $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@grep "^eco:" $(LAYOUT_DIR)/logs/8_eco.log
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/8_eco.spef)
 
-LEAKAGE_SETTINGS = --setting LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) \
+LEAKAGE_SETTINGS = --setting LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) --setting LEAKAGE_SETUP_GIVE=$(LEAKAGE_SETUP_GIVE) \
+  --setting LEAKAGE_MAX_SLEW=$(LEAKAGE_MAX_SLEW) \
   --setting LEAKAGE_HOLD_MARGIN=$(LEAKAGE_HOLD_MARGIN) --setting "LEAKAGE_STEPS=$(LEAKAGE_STEPS)"
-export LEAKAGE_SETUP_MARGIN LEAKAGE_HOLD_MARGIN LEAKAGE_STEPS
+export LEAKAGE_SETUP_MARGIN LEAKAGE_SETUP_GIVE LEAKAGE_MAX_SLEW LEAKAGE_HOLD_MARGIN LEAKAGE_STEPS
 
 # Leakage recovery: slower flavours on the routed cells that have the slack
 leakage: $(LAYOUT_DIR)/9_leakage.odb

@@ -58,10 +58,15 @@ ROUTE_CAP_MARGIN ?= 20
 # hold that the leakage step's smaller input pins take from a driver.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN ?= 5
+# Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
+ECO_SLEW_MARGIN ?= 10
 
 # Leakage recovery after the ECO: slower flavours where setup at SS keeps its
 # margin, in steps of slack (ps)
 LEAKAGE_SETUP_MARGIN ?= 15
+LEAKAGE_SETUP_GIVE ?= 1
+# Sign-off allows 320 ps of slew at any pin
+LEAKAGE_MAX_SLEW ?= 290
 LEAKAGE_HOLD_MARGIN ?= $(ECO_HOLD_MARGIN)
 LEAKAGE_STEPS ?= 300 200 150 110 80 60 45 35 28
 DETAILED_ROUTE_ITERATIONS ?= 64

@@ -39,10 +39,15 @@ read_spef -corner ss $::env(SPEF_FILE)
 read_spef -corner ff $::env(SPEF_FILE)
 slack_summary "routed, extracted"
 
-# Stop here when the routed database already meets both margins
+# Stop here when the routed database already meets both margins and the slew and
+# capacitance limits. Hold is read with scan_en free, as it is repaired below.
 set setup_wns [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
 set hold_wns [sta::worst_slack -min]
-if {$setup_wns >= $::env(ECO_SETUP_MARGIN) && $hold_wns >= $::env(ECO_HOLD_MARGIN)} {
+set_case_analysis 0 [get_ports scan_en]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and capacitance violations"
+if {$setup_wns >= $::env(ECO_SETUP_MARGIN) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
   puts "eco: nothing to repair"
   write_db $layout_dir/8_eco.odb
   write_def $layout_dir/8_eco.def
@@ -57,9 +62,11 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics, with the wires in place
+# Repair on the extracted parasitics, with the wires in place. A long routed wire
+# can degrade the slew at its far loads past the limit that placement estimated.
 remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

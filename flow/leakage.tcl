@@ -38,9 +38,13 @@ read_spef -corner ss $::env(SPEF_FILE)
 read_spef -corner ff $::env(SPEF_FILE)
 slack_summary "before"
 
-# Setup floor: the margin, or the slack as it stands if that is less
+# Setup floor: the margin, or the slack as it stands less LEAKAGE_SETUP_GIVE if
+# that is less, but never under zero. A large step can move the worst path by a
+# few tenths of a picosecond without a swapped cell on it or on its nets, so a
+# floor of exactly the slack as it stands would put such a step back whole.
 set margin $::env(LEAKAGE_SETUP_MARGIN)
-set floor [expr {min($margin, [sta::worst_slack -max])}]
+set wns [sta::worst_slack -max]
+set floor [expr {min($margin, max($wns - $::env(LEAKAGE_SETUP_GIVE), min($wns, 0.0)))}]
 # Hold is judged with scan_en free, as the ECO repairs it, so that shift paths count
 unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack -min]
@@ -113,6 +117,24 @@ proc swap {name to_flavour} {
   replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$target] 0]
 }
 
+# Cells among the given ones that lie on a path under the slack, or load a net of it
+proc path_cells {delay slack given} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $slack -group_path_count 10000 \
+                      -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        set full_name [get_full_name $load]
+        set name [string range $full_name 0 [string last / $full_name]-1]
+        if {[dict exists $given $name]} {
+          dict set found $name 1
+        }
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
 set leakage_before [leakage_total]
 puts [format "leakage: SS leakage before %.1f uW" [expr {$leakage_before * 1e6}]]
 step_done "candidates"
@@ -129,23 +151,20 @@ foreach threshold $::env(LEAKAGE_STEPS) {
       lappend batch $name
     }
   }
+  # Put back the step's cells on each path under the floor, and those that load
+  # its nets, since a slower flavour's input pin can differ from the faster's
   set reverted {}
   for {set round 0} {$round < 8 && [sta::worst_slack -max] < $floor} {incr round} {
-    set slacks [cell_slacks $batch]
-    set kept {}
+    set in_batch [dict create]
     foreach name $batch {
-      if {[dict get $slacks $name] < $floor} {
-        lappend reverted $name
-      } else {
-        lappend kept $name
-      }
+      dict set in_batch $name 1
     }
-    foreach name $reverted {
-      if {[flavour_of $name] ne [dict get $candidates $name]} {
-        swap $name [dict get $candidates $name]
-      }
+    foreach name [path_cells max $floor $in_batch] {
+      swap $name [dict get $candidates $name]
+      lappend reverted $name
+      dict unset in_batch $name
     }
-    set batch $kept
+    set batch [dict keys $in_batch]
   }
   if {[sta::worst_slack -max] < $floor} {
     puts "leakage: step $threshold ps put back whole, the floor is missed on this path:"
@@ -174,29 +193,51 @@ foreach threshold $::env(LEAKAGE_STEPS) {
 }
 step_done "swaps"
 
+# A slower flavour drives its net with a slower edge: put back every swapped cell
+# whose net has a pin over LEAKAGE_MAX_SLEW at SS
+for {set round 0} {$round < 4} {incr round} {
+  set slow {}
+  dict for {name flavour} $original {
+    if {[flavour_of $name] eq $flavour} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [sta::find_instance $name] -filter "direction == output"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]] {
+        if {[get_property $load slew_max] > $::env(LEAKAGE_MAX_SLEW)} {
+          lappend slow $name
+          break
+        }
+      }
+    }
+  }
+  foreach name [lsort -unique $slow] {
+    swap $name [dict get $original $name]
+  }
+  puts "leakage: slew limit $::env(LEAKAGE_MAX_SLEW) ps, [llength [lsort -unique $slow]] cells put back"
+  if {[llength $slow] == 0} {
+    break
+  }
+}
+
 # A swapped cell changes the hold of a path through it, and also of paths whose
 # nets it loads, since the slower flavours have smaller input pins. Cells on a
 # path under the hold floor, and swapped loads of its nets, go back.
 unset_case_analysis [get_ports scan_en]
 set hold_floor [expr {min($::env(LEAKAGE_HOLD_MARGIN), $hold_before)}]
 for {set round 0} {$round < 8 && [sta::worst_slack -min] < $hold_floor} {incr round} {
-  set reverted 0
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 10000 \
-                      -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
-        set full_name [get_full_name $load]
-        set name [string range $full_name 0 [string last / $full_name]-1]
-        if {[dict exists $original $name] && [flavour_of $name] ne [dict get $original $name]} {
-          swap $name [dict get $original $name]
-          incr reverted
-        }
-      }
+  set changed [dict create]
+  dict for {name flavour} $original {
+    if {[flavour_of $name] ne $flavour} {
+      dict set changed $name 1
     }
   }
-  puts [format "leakage: hold floor %.1f ps, %d cells put back, hold WNS %.1f ps" $hold_floor $reverted \
+  set names [path_cells min $hold_floor $changed]
+  foreach name $names {
+    swap $name [dict get $original $name]
+  }
+  puts [format "leakage: hold floor %.1f ps, %d cells put back, hold WNS %.1f ps" $hold_floor [llength $names] \
     [sta::worst_slack -min]]
-  if {$reverted == 0} {
+  if {[llength $names] == 0} {
     break
   }
 }
