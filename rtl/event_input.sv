@@ -173,9 +173,13 @@ module event_input
   end
 
   // Load the data only with a beat, so that the idle bus does not toggle the
-  // offer register and the allocator's lanes behind it
+  // offer register and the allocator's lanes behind it. Clear it in reset,
+  // since it may otherwise hold its power-up value until the first beat.
   always_ff @(posedge clk) begin
-    if (offer_loads) begin
+    if (!rst_n) begin
+      offer_beat <= '0;
+      offer <= '0;
+    end else if (offer_loads) begin
       offer_beat <= queued ? queued_beat : {window, ev_data};
       offer <= queued ? dequeued : arriving;
     end else if (!offer_free && redecode) begin
