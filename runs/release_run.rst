@@ -1,0 +1,142 @@
+Closure at SS and the release run
+=================================
+
+The locked limits gained two entries after the first sign-off: the power
+and static-drop figures are taken at SS (``[power] corner``), where the
+specification states every target, and the die area may not exceed the
+frozen outline of 27,338 um2. The project's idle-power check was moved to
+SS as well. This record covers the runs that closed the block on those
+limits and the release run.
+
+What the clean rebuild read at SS
+---------------------------------
+
+On the clean rebuild (``build/run5``, commit ``660c92e``) sign-off's
+``power`` and ``ir`` checks already passed at SS: 151.8 mW in all, of
+which 23.5 mW in the standard cells, and 2.11% of static drop on VSS
+(13.3 mV). The idle check, judged at SS for the first time, failed::
+
+   idle_power: SS: idle 4.528 mW over load 23.525 mW = 19.2%
+   idle_power: TT: idle 3.792 mW over load 27.265 mW = 13.9%
+   idle_power: FF: idle 4.922 mW over load 36.189 mW = 13.6%
+   idle_power: FAIL idle 4.528 mW over load 23.525 mW = 19.2% at SS (limit 15%; TT 13.9%, FF 13.6%)
+
+The power by unit (``runs/excerpts/idle_units_run5.txt``) showed two
+causes. Leakage was 1.59 mW of the 4.53 mW at idle, about ten times its
+TT value. Of the idle dynamic power, 0.94 mW went to the free-running
+clock tree, and about 0.6 mW to the input unit, the allocator, their
+repair buffers and the unnamed logic behind them, which should have been
+still. The bench drives random data on ``ev_data`` whenever ``ev_valid``
+is low, and the offer register loaded the bus at every free edge, so the
+idle bus ran through the allocator's lane registers into the crossbar.
+
+Fixes
+-----
+
+* The offer register loads only when a beat is queued or accepted (RTL
+  ``e3fdfa2``, review row S5). On the placed databases at SS, idle
+  standard-cell power fell from 2.872 to 2.306 mW.
+* A leakage step after the ECO (``make leakage``, ``flow/leakage.tcl``)
+  gives combinational cells off the clock network a slower flavour where
+  setup at SS allows, SLVT to LVT and LVT to RVT, and puts back cells for
+  setup, slew and hold (plan, section Leakage recovery).
+* The ECO repairs hold to 5 ps with ``scan_en`` free, and repairs slew
+  and capacitance with 10% margin (plan, section Routing and ECO).
+
+Flow against sign-off
+---------------------
+
+``scripts/timing_compare.py`` runs the flow's per-corner report on the
+final database in each mode, and in ``func`` with ``scan_en`` free (the
+view in which the ECO repairs hold), and compares each figure with the
+sign-off run on the same database. On the clean rebuild::
+
+   Mode               Corner Setup flow  sign-off   diff  Hold flow  sign-off   diff
+   func               SS           22.3      22.3    0.0        0.7       0.7    0.0
+   func               TT           92.5      97.1   -4.6        3.5       3.5   -0.0
+   func               FF          126.5     121.1    5.4        0.1       0.1   -0.0
+   shift              SS          904.4     904.4   -0.0       11.8       0.7   11.1
+   shift              TT          917.1     917.1   -0.0        6.8       3.5    3.3
+   shift              FF          924.5     924.5    0.0        7.1       0.1    7.0
+   func, scan_en free SS              -         -      -        0.7       0.7    0.0
+   func, scan_en free TT              -         -      -        3.5       3.5   -0.0
+   func, scan_en free FF              -         -      -        0.1       0.1   -0.0
+
+The ECO's view read sign-off's worse mode exactly. On the third routed
+run (``35cef76``, no ECO then) the same comparison gave::
+
+   func, scan_en free SS              -         -      -        1.2     -12.1   13.3
+   func, scan_en free TT              -         -      -        8.0     -13.2   21.2
+   func, scan_en free FF              -         -      -        5.7     -11.7   17.4
+
+There the worst hold paths ran from ``scan_in[16]`` and ``s_axi_wdata[0]``
+into scan inputs and configuration registers, and the shift constraints
+count their port budgets from the scan clock's mean arrival, which the
+functional view does not read. The flow's own shift reading was within
+4 ps of sign-off's on that run. The margin of 5 ps covers the readings
+of the present flow, and not the port paths of a layout like the third
+run's, whose clock trees were not yet balanced (see Open items).
+
+Sixth run
+---------
+
+``make signoff THREADS=8`` in a clean checkout of ``62916b2`` with an
+empty build folder (``build/run6``). Global-route repair ended at +1.0 ps
+of setup and +6.9 ps of hold, detailed routing at +2.5 and -2.0 ps, and
+the ECO added 15 hold buffers and ended at +2.5 and +5.3 ps. Sign-off
+failed two checks::
+
+   FAIL  electrical   7 of 13 items passed, 199 s
+           fail slew/func/SS: 41 pins over; worst _105222_/B 0.3534 ns (at most 0.32), _105223_/A2 0.3533 ns (at most 0.32)
+   FAIL  record       28 of 29 items passed, 0 s
+           fail power_mw: 150.9, recorded as 155.56 (within 3.11)
+
+The 41 pins were the far loads of one net of 50 loads, whose routed wire
+took a 141 ps edge at the driver to 341 ps. The flow had not read it,
+because repair at global route works on estimated wires and the ECO
+repaired only timing. The ECO now runs ``repair_design`` with 10% margin
+on the extracted parasitics (``22bb668``). The recorded power was that
+of the fourth run at TT, before the power corner moved to SS.
+
+The four-state check of the own checks failed: ``ev_ready``, ``ro_valid``,
+``ro_last`` and ``irq`` went unknown, on the final netlist and on the
+synthesis netlist alike. With the new load condition the offer register
+held its power-up value until the first beat, and the gate-level logic
+carried the unknown into the allocator's state. The register is now
+cleared in reset (``132d9f2``); the check then passed on the new
+synthesis netlist. The idle check passed at SS with 14.5% (3.287 mW over
+22.618 mW; TT 10.4%, FF 10.2%).
+
+The leakage step of that run put back its first step of 35,310 cells
+whole: the worst setup path moved from +2.5 to +2.1 ps although no
+swapped cell lay on it or loaded its nets, and the floor was the slack as
+it stood. It then saved only 292 uW. The floor now gives up to 1 ps where
+the slack is under the margin, and the step put back no step whole on the
+same database (605 uW saved, setup +1.5 ps).
+
+Seventh run
+-----------
+
+A clean checkout of ``a7951ab`` with an empty build folder
+(``build/run7``) ran to detailed routing at 6 threads. The fixes of
+``22bb668`` (ECO slew repair, leakage floor and slew limit) were then
+pulled into the checkout, and ``make signoff THREADS=8`` redid the
+stages whose inputs had changed, from the ECO on. Its RTL is that of
+``e3fdfa2``, without the reset of the offer register.
+
+=========== ========= ========= ========= ========= ========= =========
+Stage       Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF
+=========== ========= ========= ========= ========= ========= =========
+Routed      -9.1      +126.1    +169.8    +0.6      +2.4      -2.9
+ECO         +3.9      +126.1    +169.8    +12.0     +11.4     +5.3
+Leakage     +3.5      +112.1    +166.8    +25.1     +15.4     +7.6
+=========== ========= ========= ========= ========= ========= =========
+
+These are the flow's per-corner reports in ``func`` (ps). The ECO
+added 23 cells and rerouted 48 nets with no router violation. The
+leakage step gave 61,121 cells a slower flavour and took the SS leakage
+from 3,657.6 to 3,051.1 uW (default activity, macros included), and put
+back 3 cells for slew. Sign-off passed every check but ``record``
+(power 150.11 mW against the recorded 155.56 mW). Its figures were then
+recorded with ``signoff run signoff/wetzlar_hist.toml --record`` on the
+same build. The four-state check failed as on the sixth run.
