@@ -16,7 +16,10 @@ Paths between the two domains are timed inside the block as synchronous
 paths, so the two clocks must arrive at the block pins with their edges
 aligned. The skew budget between them at the pins is the hold
 uncertainty of the timing constraints (8 ps), because the block balances
-its own two trees against each other.
+its own two trees against each other. The mean insertion delay from each
+clock pin to its registers is 329 ps at SS, 243 ps at TT and 195 ps at
+FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (sign-off of the
+seventh routed run). The Liberty models carry these delays.
 
 In scan shift, drive ``clk`` as the scan clock (100 MHz), hold
 ``test_mode`` and ``scan_en`` high, and leave ``cfg_clk`` free. The block
@@ -52,6 +55,71 @@ Ports                     Edge   Clock   Outside delay (in / out)
 
 Each input is characterized with a ``BUFx4_ASAP7_75t_L`` driver and each
 output with a 10 fF load.
+
+Scan
+----
+
+Every flop is a scan flop except the four of the two reset
+synchronizers. The flops are stitched into 22 chains, ``scan_in[0]`` to
+``scan_out[0]`` through ``scan_in[21]`` to ``scan_out[21]``. Chains 0 to
+20 hold the core's flops, 450 or 451 flops each, and chain 21 holds the 73 flops
+of the configuration domain. The order of each chain is in the run's
+``layout/scan_chains.txt``. The scan flop has only an inverted output,
+which feeds the next flop's scan input, so a bit is inverted at every
+flop it passes. The test program must count the inversions of each
+chain from its length.
+
+To shift, drive ``clk`` at up to 100 MHz, hold ``test_mode`` and
+``scan_en`` high, and hold ``rst_n`` and ``cfg_rst_n`` high. ``test_mode``
+switches the configuration domain onto ``clk`` through the test clock
+mux, and ``scan_en`` opens every root clock gate and selects the scan
+inputs. To capture, drop ``scan_en`` for one or more ``clk`` edges with
+``test_mode`` still high. In functional use, tie ``test_mode`` and
+``scan_en`` low. The scan ports have the budgets of the table above
+(4 ns in scan shift).
+
+Power and static drop
+---------------------
+
+The figures below come from the routed block with its parasitics and
+the activity of the bench's workload and idle windows at the signed-off
+period. The macro figure is what the register file's typical Liberty
+view gives for the workload, plus the 1.2 mW for each macro at full
+activity that the specification states, so it is an estimate.
+
+=============================== ========== ==========
+Figure                          SS         TT
+=============================== ========== ==========
+Standard cells, full load       21.83 mW   26.41 mW
+Standard cells, idle            2.77 mW    2.73 mW
+Idle over full load             12.7%      10.3%
+Macros, full load               128.3 mW   \-
+Whole block, full load          150.1 mW   \-
+=============================== ========== ==========
+
+At SS the standard cells draw 7.84 mW in the clock
+network, 8.56 mW in the registers and
+5.45 mW in the logic at full load. Leakage
+is 3.08 mW in all, macros included. The block
+figures at SS are sign-off's and the standard-cell figures the idle power
+check's, both on the seventh run (a7951ab and 22bb668).
+
+The static IR drop inside the block at SS, with the supplies fed at
+every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The
+specification allows 3% per rail in all, so the chip's grid must keep
+its own drop to the block's M9 pins within 0.89% (5.6 mV) of the supply at
+full activity. The block draws its current over the whole of its M9
+straps, so feed it from bumps or straps that reach every one of them.
+
+Register-file timing and power
+------------------------------
+
+The ``fakeregfile_64x64`` macros have a typical Liberty view only, and
+that view is used at every corner. The block's constraints give the
+macros a wider derate (10% against 5% for the standard cells) to cover
+this, but every path through a macro, its setup and hold at SS and FF,
+and the macros' power are estimates. A real register file, or a view of
+it at each corner, must be timed again inside the block before tape-out.
 
 Physical view
 -------------

@@ -26,6 +26,10 @@ Fourth routed run               c5d89c5   routing     +19.5    0          +1.6  
 Fourth routed run, sign-off     c5d89c5   sign-off    +19.5    0          +1.6   0         0     \-
 Clean rebuild with ECO,         660c92e   sign-off    +22.3    0          +0.1   0         0     \-
 sign-off
+Sixth run, sign-off             62916b2   sign-off    +2.7     0          +0.5   0         0     \-
+Seventh run, sign-off           a7951ab   sign-off    +3.5     0          +5.2   0         0     \-
+                                and
+                                22bb668
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -42,6 +46,9 @@ records:
 * ``first_signoff.rst``: the first whole sign-off runs, from the seven
   failing checks of the second routed run to ``SIGNOFF PASS`` on the
   fourth.
+* ``release_run.rst``: the closure at the limits taken at SS (idle power,
+  leakage step, ECO margins), the sixth and seventh runs and the release
+  run.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one
