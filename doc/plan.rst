@@ -679,9 +679,13 @@ default settings.
 The ECO stage (``flow/eco.tcl``) reads the routed database with its
 extracted parasitics at SS and FF and repairs hold with ``scan_en``
 free of its case analysis, so that the shift paths into the scan inputs
-are timed as well as the functional ones. It repairs setup where SS
-reads a miss (``ECO_SETUP_MARGIN`` 0) and hold to a margin of 5 ps
-(``ECO_HOLD_MARGIN``). New and resized cells are legalized with the
+are timed as well as the functional ones. It first repairs slew and
+capacitance with 10% of the Liberty limits kept free
+(``ECO_SLEW_MARGIN``), because a routed wire can slow the edge at its far
+loads past what the estimate at global route showed (341 ps against the
+limit of 320 ps on one net of the sixth run). It then repairs setup
+where SS reads a miss (``ECO_SETUP_MARGIN`` 0) and hold to a margin of
+5 ps (``ECO_HOLD_MARGIN``). New and resized cells are legalized with the
 others locked, and the touched nets are routed again until the router
 reports no violation.
 
@@ -702,9 +706,16 @@ The specification states the idle limit at SS, where leakage is about
 ten times that at TT. After the ECO, ``flow/leakage.tcl`` gives every
 combinational cell that is off the clock network a slower flavour where
 its setup slack allows: SLVT to LVT, and LVT to RVT. It works in steps
-of slack at SS, from 300 ps down to 28 ps above the floor of 15 ps. After
-each step, any swapped cell that now lies on a path under the floor is
-put back, and a step that still misses the floor is put back whole.
+of slack at SS, from 300 ps down to 28 ps above the floor. The floor is
+15 ps, or the slack as it stands less 1 ps where that is lower
+(``LEAKAGE_SETUP_GIVE``), but never below zero. The 1 ps is given
+because a step of some 35,000 cells moved the worst path by 0.4 ps with
+no swapped cell on it or on its nets, and the step was then put back
+whole. After each step, any swapped cell of the step that lies on a path
+under the floor, or loads one of its nets, is put back, and a step that
+still misses the floor is put back whole. Any swapped cell whose net
+then has a pin over 290 ps of slew at SS is put back too
+(``LEAKAGE_MAX_SLEW``, against sign-off's 320 ps).
 Hold is then read with ``scan_en`` free. A cell on a path under the
 hold floor, and any swapped cell that loads a net of that path, goes
 back to its first flavour, because a slower flavour's smaller input pin
