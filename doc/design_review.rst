@@ -153,8 +153,10 @@ idle power of the routed block at SS.
        the leakage at SS, which is about ten times that at TT, the idle
        ratio of the routed block was 19.2% at SS against 15%.
      - High
-     - The offer register loads only when a beat is queued or accepted.
-       After the ECO, combinational cells with setup slack take a slower
+     - The offer register loads only when a beat is queued or accepted,
+       and is cleared in reset, since it would otherwise hold its
+       power-up value until the first beat. After the ECO, combinational cells with setup slack take a slower
        flavour (SLVT to LVT, LVT to RVT), which cuts leakage at SS.
-     - The idle power check, judged at SS; every bench run, since the
-       bench drives random data on the bus whenever ``ev_valid`` is low.
+     - The idle power check, judged at SS; the four-state check; every
+       bench run, since the bench drives random data on the bus whenever
+       ``ev_valid`` is low.
