@@ -30,6 +30,7 @@ Sixth run, sign-off             62916b2   sign-off    +2.7     0          +0.5  
 Seventh run, sign-off           a7951ab   sign-off    +3.5     0          +5.2   0         0     \-
                                 and
                                 22bb668
+Eighth run, after the ECO       132d9f2   routing     -43.3    -2,668.6   +7.4   0         0     \-
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The

@@ -140,3 +140,67 @@ back 3 cells for slew. Sign-off passed every check but ``record``
 (power 150.11 mW against the recorded 155.56 mW). Its figures were then
 recorded with ``signoff run signoff/wetzlar_hist.toml --record`` on the
 same build. The four-state check failed as on the sixth run.
+
+Eighth run
+----------
+
+``make signoff THREADS=8`` in a clean checkout of ``132d9f2`` with an
+empty build folder (``build/run8``), the first layout of the RTL that
+clears the offer register in reset. Before its sign-off step the checkout
+was moved to ``9c2192c``, which changed only ``runs/`` (the recorded
+figures of the seventh run).
+
+The clock-tree step aligned the ring's gate at -36.8 ps from the
+free-running registers, four levels up with two delay buffers, and left
+90.9 ps of skew at SS and a hold miss of -21.5 ps. Repair at global route
+mended hold with buffers on the ``ro_ready`` input ahead of the gate that
+enables the read-out's 513 output registers, and so cost the setup of
+every path from ``ro_ready``::
+
+   route: after global route, setup WNS -79.9 ps TNS -6082.4 ps, hold WNS -28.8 ps TNS -446.2 ps
+   route: after repair at global route, setup WNS -64.6 ps TNS -7281.9 ps, hold WNS 15.4 ps TNS 0.0 ps
+   route: after detailed route, extracted, setup WNS -56.6 ps TNS -4933.7 ps, hold WNS 3.3 ps TNS 0.0 ps
+
+The worst path runs from ``ro_ready`` through three hold buffers
+(75 ps) and the enable tree to ``u_readout.ro_data[359]_reg``. The sixth
+and seventh runs, with the same flow and the earlier RTL, had +1.0 ps at
+this point.
+
+The ECO then repaired what it could on the extracted parasitics (35 cells
+and 90 nets, a second routing round for a pin that lost its access
+point)::
+
+   eco: routed, extracted, setup WNS -56.6 ps TNS -4933.7 ps, hold WNS 7.1 ps TNS 0.0 ps
+   eco: after the ECO, extracted, setup WNS -43.3 ps TNS -2668.6 ps, hold WNS 7.4 ps TNS 0.0 ps
+
+The run went on to the leakage step when these records were committed,
+and its sign-off and own checks had not run. Setup at SS is missed by
+43.3 ps in the flow's reading, so this run cannot sign off. The cure lies
+in the clock-tree step (a gated subtree aligned to the mean instead of
+37 ps early) and in hold repair that buffers the late sinks of a port
+net rather than the port itself. Neither was tried.
+
+Mutants
+-------
+
+On the seventh run's sign-off, 30 of 30 sampled mutants were caught, and
+19 of 20 in the control group. The twentieth is the queue mutant that
+``make formal-mutants`` proves can change no output (its sign-off
+reading counts it as a survivor). The four allocator mutants that had
+survived the clean rebuild are caught by the case ``allocator``
+(``doc/verification.rst``, section Credit check and queue mutants).
+
+Not done
+--------
+
+* No clean ``make signoff`` at one commit has passed every sign-off and
+  own check on these limits, so ``signoff run --release`` was not run,
+  and the DRC deck was not run with further seeds on a release build.
+  ``scripts/drc_windows.py`` counts 60 of the 294 windows over the fourth
+  run and the clean rebuild together.
+* The hand-off views were written and checked on the seventh run
+  (``make views``: every view passed, 629 s), not on a signed-off build
+  of the committed RTL.
+* The ECO does not read the shift constraints, whose port budgets count
+  from the scan clock's mean. On the third run that difference reached
+  21.2 ps of hold; on the present flow it was none.
