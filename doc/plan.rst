@@ -708,7 +708,8 @@ combinational cell that is off the clock network a slower flavour where
 its setup slack allows: SLVT to LVT, and LVT to RVT. It works in steps
 of slack at SS, from 300 ps down to 28 ps above the floor. The floor is
 15 ps, or the slack as it stands less 1 ps where that is lower
-(``LEAKAGE_SETUP_GIVE``), but never below zero. The 1 ps is given
+(``LEAKAGE_SETUP_GIVE``), but never below zero. Where setup is already
+missed, the step swaps nothing. The 1 ps is given
 because a step of some 35,000 cells moved the worst path by 0.4 ps with
 no swapped cell on it or on its nets, and the step was then put back
 whole. After each step, any swapped cell of the step that lies on a path

@@ -44,7 +44,18 @@ slack_summary "before"
 # floor of exactly the slack as it stands would put such a step back whole.
 set margin $::env(LEAKAGE_SETUP_MARGIN)
 set wns [sta::worst_slack -max]
-set floor [expr {min($margin, max($wns - $::env(LEAKAGE_SETUP_GIVE), min($wns, 0.0)))}]
+set floor [expr {min($margin, max($wns - $::env(LEAKAGE_SETUP_GIVE), 0.0))}]
+
+# With setup already missed, a floor at the worst slack would let every other
+# path slow down to it, so the database goes on unchanged
+if {$wns < 0.0} {
+  puts [format "leakage: setup is missed by %.1f ps at SS, so no cell is swapped" [expr {-$wns}]]
+  write_db $layout_dir/9_leakage.odb
+  write_def $layout_dir/9_leakage.def
+  write_verilog $layout_dir/9_leakage.v
+  file copy -force $::env(SPEF_FILE) $layout_dir/9_leakage.spef
+  exit 0
+}
 # Hold is judged with scan_en free, as the ECO repairs it, so that shift paths count
 unset_case_analysis [get_ports scan_en]
 set hold_before [sta::worst_slack -min]
