@@ -173,8 +173,14 @@ point)::
    eco: routed, extracted, setup WNS -56.6 ps TNS -4933.7 ps, hold WNS 7.1 ps TNS 0.0 ps
    eco: after the ECO, extracted, setup WNS -43.3 ps TNS -2668.6 ps, hold WNS 7.4 ps TNS 0.0 ps
 
-The run went on to the leakage step when these records were committed,
-and its sign-off and own checks had not run. Setup at SS is missed by
+Its leakage step then took the floor at that slack, as the step then
+did, and let every other path slow down to it::
+
+   leakage: after, setup WNS -42.7 ps TNS -21979.6 ps, hold WNS 6.9 ps TNS 0.0 ps
+   leakage: SS leakage 3650.5 uW before, 3020.8 uW after, 62621 cells of a slower flavour
+
+The step now swaps nothing where setup is already missed (``733d9a6``,
+not yet run on a layout). Setup at SS is missed by
 43.3 ps in the flow's reading, so this run cannot sign off. The cure lies
 in the clock-tree step (a gated subtree aligned to the mean instead of
 37 ps early) and in hold repair that buffers the late sinks of a port
