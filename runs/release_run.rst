@@ -180,7 +180,17 @@ did, and let every other path slow down to it::
    leakage: SS leakage 3650.5 uW before, 3020.8 uW after, 62621 cells of a slower flavour
 
 The step now swaps nothing where setup is already missed (``733d9a6``,
-not yet run on a layout). Setup at SS is missed by
+not yet run on a layout).
+
+Its sign-off
+read::
+
+   FAIL  slack        35 of 36 items passed, 137 s
+           fail setup/func/SS: -0.042585 ns (at least 0), u_frontend.u_allocator.lane_entry[24]_reg/QN to g_chan[7].u_chan.u_crossbar.slot_entry[21]_reg/D; 1154 of 20610 endpoints miss, by 19.92 ns in all
+
+and the four-state check passed on its final netlist (no unknown control
+output in 1,677 edges), so the reset of the offer register holds on a
+layout too. Setup at SS is missed by
 43.3 ps in the flow's reading, so this run cannot sign off. The cure lies
 in the clock-tree step (a gated subtree aligned to the mean instead of
 37 ps early) and in hold repair that buffers the late sinks of a port

@@ -17,11 +17,11 @@ The picture shows the routed block of the seventh routed run (`make gds`, drawn 
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Not signed off.** No run has yet given `SIGNOFF PASS` on the limits as they now stand. The nearest is the seventh routed run: its `make signoff` passed every sign-off check in both modes except `record`, whose figures were still those of the fourth run at TT. `signoff run --record` on the same build from this checkout then renewed `runs/signoff.csv`, and failed only `rtl`, because this checkout's RTL already clears the offer register in reset. On that run setup is +3.5 ps at SS and hold +5.2 ps at worst (FF, `shift`), static drop is 2.11% at SS, and the idle power check passed at SS with 12.7% (2.772 mW over 21.830 mW), against 19.2% on the clean rebuild before the fixes. Every own check passed but the four-state check. The run record is `runs/release_run.rst`, with `runs/excerpts/idle_units_run7.txt` and `runs/excerpts/own_checks_run7.txt`. `signoff/pending` lists the eighth run's setup miss and the four-state check, with their figures.
+**Not signed off.** No run has yet given `SIGNOFF PASS` on the limits as they now stand. The nearest is the seventh routed run: its `make signoff` passed every sign-off check in both modes except `record`, whose figures were still those of the fourth run at TT. `signoff run --record` on the same build from this checkout then renewed `runs/signoff.csv`, and failed only `rtl`, because this checkout's RTL already clears the offer register in reset. On that run setup is +3.5 ps at SS and hold +5.2 ps at worst (FF, `shift`), static drop is 2.11% at SS, and the idle power check passed at SS with 12.7% (2.772 mW over 21.830 mW), against 19.2% on the clean rebuild before the fixes. Every own check passed but the four-state check. The run record is `runs/release_run.rst`, with `runs/excerpts/idle_units_run7.txt` and `runs/excerpts/own_checks_run7.txt`. `signoff/pending` lists the eighth run's setup miss with its figure.
 
 **Open.**
 
-- The seventh run's RTL (`e3fdfa2`) fails the four-state check: the offer register held its power-up value until the first beat, and `ev_ready`, `ro_valid`, `ro_last` and `irq` went unknown in gate-level simulation. Commit `132d9f2` clears the register in reset, and the check passes on its synthesis netlist. The eighth run, a clean `make signoff` at `132d9f2`, missed setup at SS: -56.6 ps after detailed routing and -43.3 ps after the ECO. Its clock-tree step left the ring's gated subtree 37 ps early, and repair at global route mended the hold misses that followed with buffers on the `ro_ready` input, in front of the read-out's enable tree. Its sign-off had not run when these figures were committed. The block at `132d9f2` is therefore not signed off.
+- The seventh run's RTL (`e3fdfa2`) fails the four-state check: the offer register held its power-up value until the first beat, and `ev_ready`, `ro_valid`, `ro_last` and `irq` went unknown in gate-level simulation. Commit `132d9f2` clears the register in reset, and the check passes on its synthesis netlist. The eighth run, a clean `make signoff` at `132d9f2`, missed setup at SS: -56.6 ps after detailed routing and -43.3 ps after the ECO. Its clock-tree step left the ring's gated subtree 37 ps early, and repair at global route mended the hold misses that followed with buffers on the `ro_ready` input, in front of the read-out's enable tree. Its sign-off read -42.6 ps at SS on 1,154 of 20,610 endpoints, after its leakage step had let other paths slow down to the missed slack (the step now swaps nothing in that case). The four-state check passed on its final netlist. The block at `132d9f2` is therefore not signed off.
 - Release 1.0 is not made: no clean `make signoff` at one commit has passed every sign-off and own check, so `signoff run --release` was not run, and the DRC deck has not been run with further seeds on a release build.
 - Setup at SS has little margin (+3.5 ps on the seventh run), because the leakage step uses setup slack down to its floor.
 - The ECO's hold margin of 5 ps covers the flow's readings on the present flow; on the third run, whose clock trees were not yet balanced, sign-off read up to 21.2 ps less hold on port paths than the ECO's view.
