@@ -188,9 +188,14 @@ read::
    FAIL  slack        35 of 36 items passed, 137 s
            fail setup/func/SS: -0.042585 ns (at least 0), u_frontend.u_allocator.lane_entry[24]_reg/QN to g_chan[7].u_chan.u_crossbar.slot_entry[21]_reg/D; 1154 of 20610 endpoints miss, by 19.92 ns in all
 
-and the four-state check passed on its final netlist (no unknown control
-output in 1,677 edges), so the reset of the offer register holds on a
-layout too. Setup at SS is missed by
+The run ended ``SIGNOFF FAIL``: 26 checks passed, and ``slack`` and
+``record`` failed, the second on the same setup figure (-0.042585 ns
+against the recorded +0.003458 ns). Power was 149.93 mW at SS, and the
+static drop, DRC, LVS, the bench, the mutants and the equivalence with
+the RTL all passed. The four-state check passed on its final netlist (no
+unknown control output in 1,677 edges), so the reset of the offer
+register holds on a layout too. Its other own checks had not run when
+this record was committed. Setup at SS is missed by
 43.3 ps in the flow's reading, so this run cannot sign off. The cure lies
 in the clock-tree step (a gated subtree aligned to the mean instead of
 37 ps early) and in hold repair that buffers the late sinks of a port
