@@ -167,7 +167,7 @@ CORNER_REPORTS = for corner in SS TT FF; do \
 done
 
 export SCAN_CHAINS CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CTS_MACRO_BUFFER CTS_MACRO_LEVELS CTS_SINK_BUFFER \
-  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_PORT_OFFSET CTS_PORT_TARGET CTS_PORT_TAP_LOADS CTS_PORT_RADIUS CTS_GATE_STEP \
+  CTS_SINK_SLEW_LIMIT CTS_CONFIG_MUX CTS_BALANCE_BUFFER CTS_BALANCE_LIMIT CTS_PORT_OFFSET CTS_PORT_TARGET CTS_PORT_TAP_LOADS CTS_PORT_RADIUS CTS_GATE_STEP CTS_GATE_TOLERANCE CTS_GATE_BUFFER_LIMIT \
   CTS_SETUP_MARGIN CTS_HOLD_MARGIN \
   CTS_HOLD_BUFFER_PERCENT ROUTE_LAYER_ADJUSTMENT ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN \
   DETAILED_ROUTE_ITERATIONS \
@@ -181,12 +181,13 @@ CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BU
   --setting CTS_SETUP_MARGIN=$(CTS_SETUP_MARGIN) --setting CTS_HOLD_MARGIN=$(CTS_HOLD_MARGIN) \
   --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT) --setting CTS_PORT_OFFSET=$(CTS_PORT_OFFSET) \
   --setting CTS_PORT_TARGET=$(CTS_PORT_TARGET) --setting CTS_PORT_TAP_LOADS=$(CTS_PORT_TAP_LOADS) \
-  --setting CTS_PORT_RADIUS=$(CTS_PORT_RADIUS) --setting CTS_GATE_STEP=$(CTS_GATE_STEP)
+  --setting CTS_PORT_RADIUS=$(CTS_PORT_RADIUS) --setting CTS_GATE_STEP=$(CTS_GATE_STEP) \
+  --setting CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) --setting CTS_GATE_BUFFER_LIMIT=$(CTS_GATE_BUFFER_LIMIT)
 
 # Clock trees, macro clocks, balance of the two domains, then setup and hold repair
 cts: $(LAYOUT_DIR)/6_cts.odb
 
-$(STAMP_DIR)/cts: $(LAYOUT_DIR)/5_stitched.odb flow/cts.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/cts: $(LAYOUT_DIR)/5_stitched.odb flow/cts.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 
 $(LAYOUT_DIR)/6_cts.odb: $(STAMP_DIR)/cts
@@ -204,7 +205,7 @@ ROUTE_SETTINGS = --setting ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 # Global route, repair, fill, detailed route, parasitics and the final netlist
 route: $(LAYOUT_DIR)/7_routed.odb
 
-$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 $(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route
@@ -221,7 +222,7 @@ export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
 
-$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco

@@ -36,6 +36,10 @@ CTS_BALANCE_BUFFER ?= BUFx4_ASAP7_75t_L
 CTS_BALANCE_LIMIT ?= 40
 # Delay of one balance buffer at SS, for the gated subtrees (ps)
 CTS_GATE_STEP ?= 25
+# A gated subtree still earlier than this after the first delay buffers gets more, one at a
+# time, up to the limit (ps, buffers)
+CTS_GATE_TOLERANCE ?= 8
+CTS_GATE_BUFFER_LIMIT ?= 8
 # Port registers further than this from the mean arrival at SS move to a nearby tap (ps, um)
 CTS_PORT_OFFSET ?= 35
 CTS_PORT_TARGET ?= 20
@@ -56,7 +60,7 @@ ROUTE_CAP_MARGIN ?= 20
 # Timing ECO on the routed database (ps). The hold margin covers the largest
 # reading of the ECO's timing over sign-off's on the same database, and the
 # hold that the leakage step's smaller input pins take from a driver.
-ECO_SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
 # Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
 ECO_SLEW_MARGIN ?= 10

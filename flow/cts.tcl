@@ -2,6 +2,7 @@
 
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
+source [file join [file dirname [info script]] hold_repair.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -354,6 +355,18 @@ foreach gate $gates {
     estimate_parasitics -placement
     set offset [group_offset [[[$gate findITerm GCLK] getNet] getName]]
   }
+  # CTS_GATE_STEP is only an estimate: one balance buffer after a gate gave about 12 ps
+  # on the eighth run, which left the ring's subtree 37 ps early. Go on one buffer at a
+  # time, measuring, until the subtree is within CTS_GATE_TOLERANCE.
+  while {$offset < -$::env(CTS_GATE_TOLERANCE) && $buffers < $::env(CTS_GATE_BUFFER_LIMIT)} {
+    insert_buffer -buffer_cell $::env(CTS_BALANCE_BUFFER) -net [[[$gate findITerm GCLK] getNet] getName] \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name gate_clock_delay_$count -net_name gate_clock_delay_$count
+    incr count
+    incr buffers
+    estimate_parasitics -placement
+    set offset [group_offset [[[$gate findITerm GCLK] getNet] getName]]
+  }
   puts [format "cts: gate %s from %+.1f to %+.1f ps on the free-running registers, %d levels up, %d delay buffers" \
     [$gate getName] $start $offset $levels $buffers]
 }
@@ -563,11 +576,8 @@ step_done "clock balance"
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 slack_summary "after setup repair"
 
-# Free scan_en for hold repair, so that the shift paths (QN to SI) get their hold buffers too.
-# Setup is left to scan_en's case analysis, since its fan-out tree is timed at the scan clock.
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
-set_case_analysis 0 [get_ports scan_en]
+# Hold repair with scan_en free and the input port nets left alone
+hold_repair_off_ports -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 slack_summary "after hold repair"
 step_done "timing repair"
 

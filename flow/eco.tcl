@@ -2,6 +2,7 @@
 
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
+source [file join [file dirname [info script]] hold_repair.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -68,9 +69,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN)
 
 # Keep the untouched cells where they are while the new and resized ones are legalized
 set changed {}

@@ -2,6 +2,7 @@
 
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
+source [file join [file dirname [info script]] hold_repair.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -57,9 +58,7 @@ global_route -start_incremental
 # reads longer wires than the global route's estimate (scan_out buffers over 320 ps before)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
-set_case_analysis 0 [get_ports scan_en]
+hold_repair_off_ports -hold_margin $::env(ROUTE_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing
