@@ -338,6 +338,12 @@ the wire estimated on M5, where the clock is routed. The flow
 #. Each root clock gate is aligned with the free-running registers. A
    late gate's clock pin moves up the tree one buffer at a time, and an
    early gate gets delay buffers after it, where they stop with its clock.
+   The first delay buffers are counted from an estimate of 25 ps each
+   (``CTS_GATE_STEP``); more are then added one at a time, each measured,
+   until the subtree's mean lies within 8 ps of the free-running
+   registers' (``CTS_GATE_TOLERANCE``), or eight buffers stand after the
+   gate. One ``BUFx4`` after a gate gives about 12 ps at SS, so the
+   estimate alone left the ring's subtree 37 ps early on the eighth run.
 #. A register on a port path that lies more than 35 ps from the mean
    arrival at SS is moved to a nearby leaf net behind the same gate that
    brings it within 20 ps, or, if it is early and no net suits, given a
@@ -348,6 +354,17 @@ the wire estimated on M5, where the clock is routed. The flow
 Setup and hold are then repaired with the SDC read again after
 ``clock_tree_built`` is set, so that the port budgets count from the
 mean arrival of the built tree.
+
+Every hold repair (after the tree, at global route and in the ECO) marks
+the input ports' own nets do-not-touch (``flow/hold_repair.tcl``). The
+repair walks a failing path from its start and buffers the first net
+whose failing loads have setup slack to give; on an input that is the
+port's net, ahead of its input buffer, so one buffer there delays every
+path from the port. On the eighth run three such buffers on ``ro_ready``
+mended hold into a few free-running read-out registers and took 60 ps
+of setup from the 512 read-out data registers behind the same input.
+With the port nets left alone, the buffers go on the input buffer's net,
+in front of the failing loads only.
 
 Timing budgets
 --------------
@@ -684,8 +701,11 @@ capacitance with 10% of the Liberty limits kept free
 (``ECO_SLEW_MARGIN``), because a routed wire can slow the edge at its far
 loads past what the estimate at global route showed (341 ps against the
 limit of 320 ps on one net of the sixth run). It then repairs setup
-where SS reads a miss (``ECO_SETUP_MARGIN`` 0) and hold to a margin of
-5 ps (``ECO_HOLD_MARGIN``). New and resized cells are legalized with the
+to a margin of 10 ps at SS (``ECO_SETUP_MARGIN``) and hold to a margin of
+5 ps (``ECO_HOLD_MARGIN``). The setup margin was 0 up to the eighth run,
+whose routed database the ECO left 43 ps short; with 10 ps the ECO
+leaves room for the flow-to-sign-off difference, and the leakage step's
+floor above zero. New and resized cells are legalized with the
 others locked, and the touched nets are routed again until the router
 reports no violation.
 
