@@ -48,11 +48,14 @@ CTS_PORT_RADIUS ?= 40
 CTS_SETUP_MARGIN ?= 10
 CTS_HOLD_MARGIN ?= 10
 CTS_HOLD_BUFFER_PERCENT ?= 20
+# Setup slack that a hold buffer must leave on its paths, over its own delay (ps)
+CTS_HOLD_SETUP_MARGIN ?= 30
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.25
 ROUTE_HOLD_MARGIN ?= 25
 ROUTE_SETUP_MARGIN ?= 10
+ROUTE_HOLD_SETUP_MARGIN ?= 20
 # Percent of the Liberty slew and capacitance limits kept free at global route
 ROUTE_SLEW_MARGIN ?= 20
 ROUTE_CAP_MARGIN ?= 20

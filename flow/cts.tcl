@@ -577,7 +577,8 @@ repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -repair_tns 100
 slack_summary "after setup repair"
 
 # Hold repair with scan_en free and the input port nets left alone
-hold_repair_off_ports -hold_margin $::env(CTS_HOLD_MARGIN) -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
+hold_repair_off_ports -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_HOLD_SETUP_MARGIN) \
+  -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 slack_summary "after hold repair"
 step_done "timing repair"
 

@@ -69,7 +69,7 @@ remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN)
+hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Keep the untouched cells where they are while the new and resized ones are legalized
 set changed {}

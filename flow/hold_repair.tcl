@@ -8,6 +8,13 @@
 # behind the same input. With the port nets marked do-not-touch, repair goes on to the
 # input buffer's net, where only the failing loads move behind the new buffer.
 #
+# Each stage also passes a setup margin. The repair puts a buffer only where the failing
+# loads' setup slack exceeds the buffer's delay by that margin, and takes a buffer back only
+# where the design's worst setup slack gets worse. With that worst slack already negative
+# (-36.5 ps at the ninth run's global route), a hold buffer could take a path down to it: one
+# on ro_ready's input buffer net, ahead of the read-out's enable gate, cost that path 39 ps.
+# The margin is larger at the earlier stages, whose wire estimates read setup more kindly.
+#
 # scan_en is freed from its case analysis for the repair, so that the shift paths (QN to
 # SI) get their hold buffers too; setup is left to scan_en's case analysis.
 

@@ -58,7 +58,7 @@ global_route -start_incremental
 # reads longer wires than the global route's estimate (scan_out buffers over 320 ps before)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
-hold_repair_off_ports -hold_margin $::env(ROUTE_HOLD_MARGIN)
+hold_repair_off_ports -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing
