@@ -201,6 +201,38 @@ in the clock-tree step (a gated subtree aligned to the mean instead of
 37 ps early) and in hold repair that buffers the late sinks of a port
 net rather than the port itself. Neither was tried.
 
+Ninth run (stopped at global route)
+-----------------------------------
+
+``make signoff THREADS=8`` in a clean checkout of ``3480e14`` with an
+empty build folder (``build/run9``). That commit marks the input ports'
+nets do-not-touch during each hold repair, aligns each gated subtree by
+measured delay buffers (the ring's gate went from +134.4 ps to +11.5 ps
+with four levels up and four buffers, against -36.8 ps on the eighth
+run), and raises the ECO's setup margin to 10 ps. A second clean run of
+the same commit at 6 threads matched it line for line through repair at
+global route and was stopped. The tree step now left no hold miss::
+
+   cts: after hold repair, setup WNS 10.7 ps TNS 0.0 ps, hold WNS 10.0 ps TNS 0.0 ps
+   cts: after detailed placement, setup WNS 13.4 ps TNS 0.0 ps, hold WNS 6.1 ps TNS 0.0 ps
+
+Global route read -36.5 ps before repair (the eighth run: -79.9 ps), but
+repair there made it worse::
+
+   route: after global route, setup WNS -36.5 ps TNS -718.9 ps, hold WNS -13.1 ps TNS -13.1 ps
+   route: after repair at global route, setup WNS -41.7 ps TNS -1718.9 ps, hold WNS 14.2 ps TNS 0.0 ps
+
+The worst path again ran from ``ro_ready`` to ``u_readout.ro_data[373]_reg``,
+now with one hold buffer (``hold13791``, 39.4 ps) on the input buffer's
+net in front of the NOR gate that heads the read-out's enable tree. The
+port's own net was left alone as intended, but the repair's check of
+setup is against the design's worst slack, which was already negative,
+so a hold buffer could take a path down to that slack. 9,899 hold
+buffers went in at a hold margin of 25 ps. The run was stopped at the
+start of detailed routing: the next commit (``132ce8e``) has each hold
+repair keep a setup margin over the buffer's delay on the loads it
+delays (30 ps after the tree, 20 ps at global route, the ECO's 10 ps).
+
 Mutants
 -------
 
