@@ -66,10 +66,101 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics, with the wires in place. A long routed wire
 # can degrade the slew at its far loads past the limit that placement estimated.
 remove_fillers
+
+# Hold buffers on paths under the setup margin come out first. Hold repair judges a driver's
+# failing loads together and takes the best of their setup slacks, so a buffer meant for a
+# short path can land in front of a long one that shares the driver. On the ninth run one
+# such buffer stood on ro_ready's input buffer net, ahead of the read-out's enable tree,
+# for a hold margin on four control registers, and cost the 512 data registers 39 ps of
+# setup. The driver's net of each buffer taken out is kept free of hold buffers while hold
+# is repaired below, so that the new ones go further along, where the short paths part
+# from the long ones.
+proc hold_buffers_on_failing_paths {margin} {
+  global block
+  set found {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
+
+set hold_buffers [hold_buffers_on_failing_paths $::env(ECO_SETUP_MARGIN)]
+set kept_nets {}
+set merged_nets {}
+if {[llength $hold_buffers]} {
+  # The driver of each buffer's input, to find the merged net afterwards
+  set drivers {}
+  foreach name $hold_buffers {
+    set net [[[$block findInst $name] findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [lsearch -exact $hold_buffers [[$iterm getInst] getName]] < 0} {
+        lappend drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        lappend drivers [list "" [$bterm getName]]
+      }
+    }
+  }
+  if {[llength [get_cells $hold_buffers]] != [llength $hold_buffers]} {
+    puts "eco: error: [llength $hold_buffers] hold buffers named, [llength [get_cells $hold_buffers]] found"
+    exit 1
+  }
+  set count_before [llength [$block getInsts]]
+  remove_buffers {*}$hold_buffers
+  set removed [expr {$count_before - [llength [$block getInsts]]}]
+  if {$removed > [llength $hold_buffers]} {
+    puts "eco: error: remove_buffers took $removed instances for [llength $hold_buffers] hold buffers"
+    exit 1
+  }
+  foreach driver $drivers {
+    lassign $driver inst_name pin_name
+    if {$inst_name eq ""} {
+      set net [[$block findBTerm $pin_name] getNet]
+    } else {
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm $pin_name] getNet]
+    }
+    if {$net eq "NULL" || [dict exists $merged_nets [$net getName]]} {
+      continue
+    }
+    # Its wire reached only the buffer taken out: route it again with the rest
+    dict set merged_nets [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![$net isDoNotTouch]} {
+      lappend kept_nets $net
+    }
+  }
+}
+puts "eco: [llength $hold_buffers] hold buffers on paths under $::env(ECO_SETUP_MARGIN) ps of setup taken out, [dict size $merged_nets] nets joined, [llength $kept_nets] of them kept free of hold buffers"
 global_route -start_incremental
+slack_summary "hold buffers taken out"
+
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
 hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
 
 # Keep the untouched cells where they are while the new and resized ones are legalized
 set changed {}
@@ -89,8 +180,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Reroute the nets of every changed instance
+# Reroute the nets of every changed instance, and the nets that lost a hold buffer
 set rerouted {}
+dict for {name net} $merged_nets {
+  dict set rerouted $name $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
