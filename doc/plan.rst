@@ -709,6 +709,21 @@ floor above zero. New and resized cells are legalized with the
 others locked, and the touched nets are routed again until the router
 reports no violation.
 
+Before that repair, the ECO takes out every hold buffer that stands on a
+path under the setup margin, and keeps the net of each such buffer's
+driver free of hold buffers while hold is repaired again. Hold repair
+judges a driver's failing loads together, with the best of their setup
+slacks, so a buffer meant for a short path can land in front of a long
+one that shares the driver. On the ninth and later runs one buffer for
+the hold margin of four read-out control registers (``output_valid``,
+``taken``, ``ro_last``, ``popped``) stood on ``ro_ready``'s input buffer
+net, in front of the NOR gate that heads the enable tree of the 512
+read-out data registers, and cost those paths 39 ps at SS. With the net
+kept free, the new buffers go where the short paths part from the long
+ones. On the eighth run's routed database this took out three buffers,
+and repair then read +11.8 ps of setup and +5.4 ps of hold before the
+nets were routed again.
+
 The hold margin is derived from two readings of the same database. On
 the clean rebuild of the RTL freeze, the ECO's hold reading equalled
 sign-off's worse mode within 0.1 ps at SS, TT and FF. The leakage step
