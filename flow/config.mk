@@ -65,6 +65,12 @@ ROUTE_CAP_MARGIN ?= 20
 # hold that the leakage step's smaller input pins take from a driver.
 ECO_SETUP_MARGIN ?= 10
 ECO_HOLD_MARGIN ?= 5
+# Delay buffers in front of an endpoint under the hold margin: the cell, the hold that
+# one gives at FF and the setup it takes at SS (ps), and the longest chain
+ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_HOLD_BUFFER_HOLD_DELAY ?= 8
+ECO_HOLD_BUFFER_DELAY ?= 25
+ECO_HOLD_CHAIN ?= 10
 # Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
 ECO_SLEW_MARGIN ?= 10
 

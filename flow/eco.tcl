@@ -154,6 +154,65 @@ slack_summary "hold buffers taken out"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Hold at the failing endpoints themselves, with scan_en free: a chain of delay buffers
+# straight in front of each endpoint pin under the hold margin, one buffer for each
+# ECO_HOLD_BUFFER_HOLD_DELAY of the miss, as far as that pin's setup slack covers their
+# delay (ECO_HOLD_BUFFER_DELAY each at SS) and the setup margin. Such a chain delays that
+# endpoint alone. On the twelfth run the repair below had put the buffer for the
+# read-out's control registers on the NOR gate's output, again in front of 42 enable
+# loads. Every endpoint is read before the first buffer goes in, in one search, since a new
+# buffer leaves the paths found before it invalid.
+proc endpoint_hold_buffers {hold_margin setup_margin limit} {
+  global block dbu
+  # The endpoints from the report's end format, since reading the properties of the paths
+  # that find_timing_paths returns crashed OpenROAD at this point
+  utl::teeStringBegin
+  report_checks -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1 \
+    -format end -digits 3
+  set text [utl::teeStringEnd]
+  set ends {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line \
+            -> name cell required actual hold]} {
+      continue
+    }
+    if {$cell in {input output}} {
+      continue
+    }
+    set pin [get_pins $name]
+    if {[llength $pin] != 1 || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+      puts "eco: error: no single pin $name in the hold report"
+      exit 1
+    }
+    set buffers [expr {min($limit, int(ceil(($hold_margin - $hold) / $::env(ECO_HOLD_BUFFER_HOLD_DELAY))))}]
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup]} {
+      set buffers [expr {min($buffers, int(floor(($setup - $setup_margin) / $::env(ECO_HOLD_BUFFER_DELAY))))}]
+    }
+    if {$buffers < 1} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    lappend ends [list $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $buffers]
+  }
+  set count 0
+  foreach end $ends {
+    lassign $end name x y buffers
+    for {set index 0} {$index < $buffers} {incr index} {
+      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $name] -location [list $x $y] \
+        -buffer_name eco_hold_$count -net_name eco_hold_$count
+      incr count
+    }
+  }
+  puts "eco: [llength $ends] endpoints under $hold_margin ps of hold given $count delay buffers"
+  return $count
+}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+unset_case_analysis [get_ports scan_en]
+endpoint_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN)
+set_case_analysis 0 [get_ports scan_en]
+slack_summary "endpoint hold buffers"
+
 foreach net $kept_nets {
   $net setDoNotTouch 1
 }
