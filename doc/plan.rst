@@ -724,6 +724,24 @@ ones. On the eighth run's routed database this took out three buffers,
 and repair then read +11.8 ps of setup and +5.4 ps of hold before the
 nets were routed again.
 
+The general hold repair still judges loads together, and on the twelfth
+run it put the buffer for those control registers on the NOR gate's
+output, ahead of 42 enable loads, so that sign-off read -11.7 ps on
+``ro_ready``. Before the general repair, each endpoint under the hold
+margin (``scan_en`` free) therefore gets a chain of ``BUFx2`` delay
+buffers straight in front of its pin (``ECO_HOLD_BUFFER``): one for each
+8 ps of the miss (``ECO_HOLD_BUFFER_HOLD_DELAY``, the hold one gives at
+FF), at most ten (``ECO_HOLD_CHAIN``), and only as many as the pin's
+setup slack covers at 25 ps each (``ECO_HOLD_BUFFER_DELAY``) above the
+setup margin. Such a chain delays its own endpoint alone. The endpoints
+are read from ``report_checks -format end``, because reading the
+properties of the paths that ``find_timing_paths`` returned crashed
+OpenROAD at that point. On the twelfth run's routed database this gave
+15 endpoints 112 buffers, 14 of them scan-enable pins that the
+``scan_en`` port drives directly, and read +16.5 ps of setup and +8.8 ps
+of hold before the nets were routed again. The general repair that
+follows found nothing left.
+
 The hold margin is derived from two readings of the same database. On
 the clean rebuild of the RTL freeze, the ECO's hold reading equalled
 sign-off's worse mode within 0.1 ps at SS, TT and FF. The leakage step
