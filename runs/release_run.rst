@@ -233,6 +233,53 @@ start of detailed routing: the next commit (``132ce8e``) has each hold
 repair keep a setup margin over the buffer's delay on the loads it
 delays (30 ps after the tree, 20 ps at global route, the ECO's 10 ps).
 
+Twelfth run
+-----------
+
+``make signoff THREADS=8`` in a clean checkout of ``bb2ae4e`` with an
+empty build folder (``build/run12``). ``bb2ae4e`` adds to the ninth
+run's flow the setup margin of each hold repair (``132ce8e``) and takes
+the eighth run's two setup rows out of ``signoff/pending``, since a row
+that covers nothing fails the run. An eleventh run, the same flow at 7
+threads from ``132ce8e``, read the same figures line for line through
+detailed routing and was stopped. The setup margin made no difference:
+repair at global route again put ``hold13791`` in front of the NOR gate,
+since the repair takes the best setup slack of a driver's failing loads,
+and the hold-failing control registers share that driver with the enable
+tree::
+
+   route: after repair at global route, setup WNS -41.7 ps TNS -1718.9 ps, hold WNS 14.2 ps TNS 0.0 ps
+   route: after detailed route, extracted, setup WNS -24.2 ps TNS -589.0 ps, hold WNS 8.3 ps TNS 0.0 ps
+
+Before its ECO started, the checkout was moved to ``678e53c``, whose
+only flow change is ``flow/eco.tcl`` (hold buffers on paths under the
+setup margin taken out), so every earlier stage's inputs stayed the
+same. That ECO took ``hold13791`` out, and its hold repair put one buffer
+back on the NOR gate's output, ahead of 42 enable loads, and could not
+mend 14 scan-enable pins that the ``scan_en`` port drives directly::
+
+   eco: hold buffers taken out, setup WNS -6.6 ps TNS -10.1 ps, hold WNS 2.0 ps TNS 0.0 ps
+   eco: after the ECO, extracted, setup WNS 5.6 ps TNS 0.0 ps, hold WNS 9.5 ps TNS 0.0 ps
+   leakage: after, scan_en free, hold WNS -60.3 ps TNS -767.0 ps
+   leakage: after, setup WNS 4.9 ps TNS 0.0 ps, hold WNS 12.4 ps TNS 0.0 ps
+
+Neither sign-off mode times the scan-enable pins, since both hold
+``scan_en`` by case analysis, but the leakage step then took its hold
+floor at -60.3 ps. Sign-off failed only ``slack``; ``record`` passed
+against the seventh run's figures, and every own check passed (idle power
+13.0% at SS)::
+
+   FAIL  slack        35 of 36 items passed, 123 s
+           fail setup/func/SS: -0.011732 ns (at least 0), ro_ready to u_readout.ro_data[241]_reg/D; 69 of 20610 endpoints miss, by 0.2614 ns in all
+
+The flow read that path 16.6 ps better than sign-off: the functional
+constraints count the ``ro_ready`` budget from the register nearest the
+mean clock arrival, and the flow, with SS and FF loaded together, picks
+a different register from sign-off, which loads one corner at a time.
+The ECO now gives each endpoint under the hold margin its own chain of
+delay buffers before the general repair (``3f56455``); the checkout was
+moved there and ``make signoff`` redone from the ECO.
+
 Mutants
 -------
 
