@@ -272,10 +272,14 @@ against the seventh run's figures, and every own check passed (idle power
    FAIL  slack        35 of 36 items passed, 123 s
            fail setup/func/SS: -0.011732 ns (at least 0), ro_ready to u_readout.ro_data[241]_reg/D; 69 of 20610 endpoints miss, by 0.2614 ns in all
 
-The flow read that path 16.6 ps better than sign-off: the functional
-constraints count the ``ro_ready`` budget from the register nearest the
-mean clock arrival, and the flow, with SS and FF loaded together, picks
-a different register from sign-off, which loads one corner at a time.
+The flow read the run's worst setup 16.6 ps better than sign-off. One
+difference was seen: the functional constraints count the ``ro_ready``
+budget from the register nearest the mean clock arrival, which the flow
+chooses with SS and FF loaded together and sign-off with one corner at a
+time. The flow's report at global route counted it from
+``u_readout.ro_data[259]_reg/CLK``, sign-off's from
+``g_chan[6].u_chan.u_crossbar.slot_entry[19]_reg/CLK``. How much of the
+16.6 ps this explains was not measured.
 The ECO now gives each endpoint under the hold margin its own chain of
 delay buffers before the general repair (``3f56455``); the checkout was
 moved there and ``make signoff`` redone from the ECO.
