@@ -71,6 +71,12 @@ ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_HOLD_BUFFER_HOLD_DELAY ?= 8
 ECO_HOLD_BUFFER_DELAY ?= 25
 ECO_HOLD_CHAIN ?= 10
+# Gated subtrees more than ECO_GATE_TOLERANCE early at SS after routing get delay buffers
+# after their gate, up to the limit, while their own paths keep ECO_GATE_SETUP_KEEP (ps)
+ECO_GATE_BUFFER ?= BUFx4_ASAP7_75t_L
+ECO_GATE_TOLERANCE ?= 8
+ECO_GATE_BUFFER_LIMIT ?= 3
+ECO_GATE_SETUP_KEEP ?= 40
 # Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
 ECO_SLEW_MARGIN ?= 10
 

@@ -57,6 +57,8 @@ if {$setup_wns >= $::env(ECO_SETUP_MARGIN) && $hold_wns >= $::env(ECO_HOLD_MARGI
   exit 0
 }
 
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
 # Note every instance and its master, so that the changed ones can be found afterwards
 set before {}
 foreach inst [$block getInsts] {
@@ -66,6 +68,128 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics, with the wires in place. A long routed wire
 # can degrade the slew at its far loads past the limit that placement estimated.
 remove_fillers
+
+# Gated subtrees that routing left early. The tree stage aligns each root clock gate's
+# subtree with the free-running registers on estimated wires; on the twelfth run the
+# extracted read-out subtree came out 23.5 ps early at SS, which the ro_ready paths into
+# its 512 data registers paid for, while the paths that it launched kept 187 ps. A subtree whose
+# mean arrival at SS lies more than ECO_GATE_TOLERANCE before the free-running registers'
+# gets delay buffers after its gate, one at a time, measured, up to ECO_GATE_BUFFER_LIMIT,
+# as long as the paths that it launches keep ECO_GATE_SETUP_KEEP of setup.
+proc eco_driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc eco_clock_root_of {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver [eco_driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  error "eco: clock net [$net getName] does not end within 100 buffers"
+}
+
+# Register clock pins of core_clk by the net at the top of their buffers, with their SS arrival
+proc eco_register_groups {} {
+  set groups {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies core_clk]} {
+    return {}
+  }
+  dict for {pin corners} [dict get $latencies core_clk] {
+    if {[get_property [$pin instance] is_memory]} {
+      continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    dict lappend groups [[eco_clock_root_of $net] getName] [list $pin [sta::time_sta_ui [dict get $corners ss]]]
+  }
+  return $groups
+}
+
+proc eco_mean {entries} {
+  set sum 0.0
+  foreach entry $entries {
+    set sum [expr {$sum + [lindex $entry 1]}]
+  }
+  return [expr {$sum / [llength $entries]}]
+}
+
+# Worst setup slack of the paths that a group's registers launch, from the report's end format
+proc eco_launch_slack {pins} {
+  utl::teeStringBegin
+  report_checks -path_delay max -from $pins -group_path_count 1 -endpoint_path_count 1 -format end -digits 3
+  set text [utl::teeStringEnd]
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+set gate_buffers 0
+set gate_nets {}
+set free_net [[[$block findBTerm clk] getNet] getName]
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  for {set added 0} {$added < $::env(ECO_GATE_BUFFER_LIMIT)} {incr added} {
+    set groups [eco_register_groups]
+    set output [[[$gate findITerm GCLK] getNet] getName]
+    if {![dict exists $groups $output] || ![dict exists $groups $free_net]} {
+      break
+    }
+    set offset [expr {[eco_mean [dict get $groups $output]] - [eco_mean [dict get $groups $free_net]]}]
+    if {$offset >= -$::env(ECO_GATE_TOLERANCE)} {
+      break
+    }
+    set pins {}
+    foreach entry [dict get $groups $output] {
+      lappend pins [lindex $entry 0]
+    }
+    set launch [eco_launch_slack $pins]
+    if {$launch ne "" && $launch < $::env(ECO_GATE_SETUP_KEEP)} {
+      puts [format "eco: gate %s %.1f ps early, but its paths keep only %s ps of setup" [$gate getName] $offset $launch]
+      break
+    }
+    set box [$gate getBBox]
+    insert_buffer -buffer_cell $::env(ECO_GATE_BUFFER) -net $output \
+      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+      -buffer_name eco_gate_delay_$gate_buffers -net_name eco_gate_delay_$gate_buffers
+    incr gate_buffers
+    # Both nets of the new buffer are routed again below
+    set gate_net [[$gate findITerm GCLK] getNet]
+    dict set gate_nets [$gate_net getName] $gate_net
+    foreach iterm [$gate_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set out [[[$iterm getInst] findITerm Y] getNet]
+        dict set gate_nets [$out getName] $out
+      }
+    }
+    puts [format "eco: gate %s %.1f ps early on the free-running registers, launch slack %s ps, one delay buffer added" \
+      [$gate getName] $offset $launch]
+  }
+}
+dict for {name net} $gate_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: $gate_buffers delay buffers after clock gates"
 
 # Hold buffers on paths under the setup margin come out first. Hold repair judges a driver's
 # failing loads together and takes the best of their setup slacks, so a buffer meant for a
@@ -207,7 +331,6 @@ proc endpoint_hold_buffers {hold_margin setup_margin limit} {
   puts "eco: [llength $ends] endpoints under $hold_margin ps of hold given $count delay buffers"
   return $count
 }
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
 unset_case_analysis [get_ports scan_en]
 endpoint_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN)
 set_case_analysis 0 [get_ports scan_en]
@@ -242,6 +365,9 @@ foreach inst [$block getInsts] {
 # Reroute the nets of every changed instance, and the nets that lost a hold buffer
 set rerouted {}
 dict for {name net} $merged_nets {
+  dict set rerouted $name $net
+}
+dict for {name net} $gate_nets {
   dict set rerouted $name $net
 }
 foreach inst $changed {
