@@ -709,6 +709,18 @@ floor above zero. New and resized cells are legalized with the
 others locked, and the touched nets are routed again until the router
 reports no violation.
 
+The ECO first measures each root clock gate's subtree on the extracted
+parasitics. The tree stage aligns the subtrees on estimated wires, and on
+the twelfth run the routed read-out subtree came out 23.5 ps before the
+free-running registers at SS; the ``ro_ready`` paths into its 512 data
+registers paid for that, while the paths that it launched kept 187 ps. A
+subtree whose mean arrival at SS lies more than 8 ps before the
+free-running registers' (``ECO_GATE_TOLERANCE``) gets ``BUFx4`` delay
+buffers after its gate, one at a time and measured, up to three, as long
+as the paths that it launches keep 40 ps of setup
+(``ECO_GATE_SETUP_KEEP``). The gate's nets are then routed again with the
+rest.
+
 Before that repair, the ECO takes out every hold buffer that stands on a
 path under the setup margin, and keeps the net of each such buffer's
 driver free of hold buffers while hold is repaired again. Hold repair
