@@ -64,6 +64,9 @@ ROUTE_CAP_MARGIN ?= 20
 # reading of the ECO's timing over sign-off's on the same database, and the
 # hold that the leakage step's smaller input pins take from a driver.
 ECO_SETUP_MARGIN ?= 10
+# Setup that the ECO repairs to, above the margin, for the port budgets that sign-off reads
+# from another reference register (ps)
+ECO_SETUP_TARGET ?= 30
 ECO_HOLD_MARGIN ?= 5
 # Delay buffers in front of an endpoint under the hold margin: the cell, the hold that
 # one gives at FF and the setup it takes at SS (ps), and the longest chain
@@ -82,7 +85,7 @@ ECO_SLEW_MARGIN ?= 10
 
 # Leakage recovery after the ECO: slower flavours where setup at SS keeps its
 # margin, in steps of slack (ps)
-LEAKAGE_SETUP_MARGIN ?= 15
+LEAKAGE_SETUP_MARGIN ?= 30
 LEAKAGE_SETUP_GIVE ?= 1
 # Sign-off allows 320 ps of slew at any pin
 LEAKAGE_MAX_SLEW ?= 290

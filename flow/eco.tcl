@@ -48,7 +48,7 @@ set hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-if {$setup_wns >= $::env(ECO_SETUP_MARGIN) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
+if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
   puts "eco: nothing to repair"
   write_db $layout_dir/8_eco.odb
   write_def $layout_dir/8_eco.def
@@ -277,7 +277,11 @@ global_route -start_incremental
 slack_summary "hold buffers taken out"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+# Setup to ECO_SETUP_TARGET, above the setup margin. This session loads SS and FF together,
+# and the functional constraints count each port budget from the register nearest the mean
+# clock arrival, which sign-off chooses with one corner loaded. On the twelfth run that
+# choice read the ro_ready paths 17 to 21 ps worse at SS alone than this session did.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100
 # Hold at the failing endpoints themselves, with scan_en free: a chain of delay buffers
 # straight in front of each endpoint pin under the hold margin, one buffer for each
 # ECO_HOLD_BUFFER_HOLD_DELAY of the miss, as far as that pin's setup slack covers their
