@@ -701,8 +701,14 @@ capacitance with 10% of the Liberty limits kept free
 (``ECO_SLEW_MARGIN``), because a routed wire can slow the edge at its far
 loads past what the estimate at global route showed (341 ps against the
 limit of 320 ps on one net of the sixth run). It then repairs setup
-to a margin of 10 ps at SS (``ECO_SETUP_MARGIN``) and hold to a margin of
-5 ps (``ECO_HOLD_MARGIN``). The setup margin was 0 up to the eighth run,
+to 30 ps at SS (``ECO_SETUP_TARGET``), takes hold buffers off paths under
+10 ps (``ECO_SETUP_MARGIN``), and repairs hold to a margin of 5 ps
+(``ECO_HOLD_MARGIN``). The 30 ps covers the port budgets: the functional
+constraints count each from the register nearest the mean clock
+arrival, which depends on the corners loaded. The ECO's session loads SS
+and FF together, and sign-off one corner at a time; on the twelfth run
+the flow's own report at SS alone read the ``ro_ready`` paths -17.1 ps
+where the ECO's session read +1.0 ps. The setup margin was 0 up to the eighth run,
 whose routed database the ECO left 43 ps short; with 10 ps the ECO
 leaves room for the flow-to-sign-off difference, and the leakage step's
 floor above zero. New and resized cells are legalized with the
@@ -772,7 +778,7 @@ ten times that at TT. After the ECO, ``flow/leakage.tcl`` gives every
 combinational cell that is off the clock network a slower flavour where
 its setup slack allows: SLVT to LVT, and LVT to RVT. It works in steps
 of slack at SS, from 300 ps down to 28 ps above the floor. The floor is
-15 ps, or the slack as it stands less 1 ps where that is lower
+30 ps, for the port budgets as in the ECO, or the slack as it stands less 1 ps where that is lower
 (``LEAKAGE_SETUP_GIVE``), but never below zero. Where setup is already
 missed, the step swaps nothing. The 1 ps is given
 because a step of some 35,000 cells moved the worst path by 0.4 ps with
