@@ -282,7 +282,27 @@ time. The flow's report at global route counted it from
 16.6 ps this explains was not measured.
 The ECO now gives each endpoint under the hold margin its own chain of
 delay buffers before the general repair (``3f56455``); the checkout was
-moved there and ``make signoff`` redone from the ECO.
+moved there and ``make signoff`` redone from the ECO. Every stage up to
+routing read its inputs unchanged (``stamp: route: inputs unchanged``).
+The second ECO gave 15 endpoints 112 buffers, the scan-enable pins
+among them, and ended with no hold miss with ``scan_en`` free::
+
+   eco: 15 endpoints under 5 ps of hold given 112 delay buffers
+   eco: after the ECO, extracted, setup WNS 3.8 ps TNS 0.0 ps, hold WNS 9.5 ps TNS 0.0 ps
+
+Its worst path was again ``ro_ready`` to the read-out's data registers,
+now without hold buffers, but with 136.5 ps on one stage of the enable
+tree. Measured on the extracted parasitics, the read-out's gated subtree
+lay 23.5 ps before the free-running registers at SS, and its own paths
+kept 187 ps. That make was stopped in its leakage step, and a third ECO
+(``d95e2e7``) added a delay buffer after each gate more than 8 ps early
+(the read-out, channel 4 and the shot table). The ECO's session then read
++1.0 ps, but the flow's report at SS alone read -17.1 ps: the port
+budget's reference register had moved from ``u_readout.ro_data[259]_reg``
+(332.3 ps) to ``g_chan[0].u_chan.u_merge.merge_delta[11]_reg`` (376.6 ps).
+Delaying the read-out had moved the reference as well. That make was
+stopped after its ECO, and the fourth ECO (``127fb0e``) repairs setup to
+30 ps in its own view, with the leakage step's floor at 30 ps.
 
 Mutants
 -------
