@@ -31,6 +31,14 @@ Seventh run, sign-off           a7951ab   sign-off    +3.5     0          +5.2  
                                 and
                                 22bb668
 Eighth run, after the ECO       132d9f2   routing     -43.3    -2,668.6   +7.4   0         0     \-
+Ninth run, global route         3480e14   global      -41.7    -1,718.9   +14.2  0         \-    \-
+                                          route
+Twelfth run, first sign-off     bb2ae4e   sign-off    -11.7    -261.4     +6.7   0         0     \-
+                                and
+                                678e53c
+Twelfth run, sign-off           bb2ae4e   sign-off    +11.0    0          +7.7   0         0     \-
+                                and
+                                127fb0e
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -48,7 +56,7 @@ records:
   failing checks of the second routed run to ``SIGNOFF PASS`` on the
   fourth.
 * ``release_run.rst``: the closure at the limits taken at SS (idle power,
-  leakage step, ECO margins), the sixth and seventh runs and the release
+  leakage step, ECO margins), the sixth to twelfth runs and the release
   run.
 
 The DRC column counts the router's own violations, and on the sign-off

@@ -304,6 +304,47 @@ Delaying the read-out had moved the reference as well. That make was
 stopped after its ECO, and the fourth ECO (``127fb0e``) repairs setup to
 30 ps in its own view, with the leakage step's floor at 30 ps.
 
+Twelfth run, fourth ECO: SIGNOFF PASS
+-------------------------------------
+
+The checkout was moved to ``127fb0e`` and ``make signoff THREADS=8``
+redone from the ECO; the stages up to routing again read their inputs
+unchanged. The ECO repaired setup to 30 ps in its own view and routed
+clean::
+
+   eco: gate u_readout.u_clock_gate.u_icg -23.5 ps early on the free-running registers, launch slack 187.377 ps, one delay buffer added
+   eco: 18 endpoints under 5 ps of hold given 130 delay buffers
+   eco: endpoint hold buffers, setup WNS 31.2 ps TNS 0.0 ps, hold WNS 5.4 ps TNS 0.0 ps
+   eco: router violations 0
+   eco: after the ECO, extracted, setup WNS 19.2 ps TNS 0.0 ps, hold WNS 4.8 ps TNS 0.0 ps
+   leakage: setup floor 9.9 ps at SS
+   leakage: after, scan_en free, hold WNS 7.7 ps TNS 0.0 ps
+   leakage: after, setup WNS 10.9 ps TNS 0.0 ps, hold WNS 7.7 ps TNS 0.0 ps
+   leakage: SS leakage 3647.5 uW before, 3052.9 uW after, 61131 cells of a slower flavour
+
+The flow's reports, one corner a session (``func``, ps):
+
+=================== ======== ======== ======== ======== ======== ========
+Stage               Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=================== ======== ======== ======== ======== ======== ========
+Routed              -24.2    +72.2    +118.6   +25.5    +21.6    +9.5
+After the ECO       +10.9    +103.5   +142.8   +23.7    +12.6    +4.8
+After leakage       +10.9    +103.7   +145.4   +23.7    +15.6    +7.7
+=================== ======== ======== ======== ======== ======== ========
+
+Its sign-off ended ``SIGNOFF PASS wetzlar_hist: 28 passed``, with
+``lock``, ``frozen``, ``antenna``, ``rebuilt``, ``levels`` and
+``faults`` not applicable (``lock`` had nothing to compare from the
+clean checkout's folder; the release run below, from the project's own
+checkout, compared it). Setup is +11.0 ps at SS in ``func``
+(``u_frontend.u_ring.u_shots.passed_from[1]_reg`` to ``at_live[50]``),
++121.5 ps at TT and +162.0 ps at FF; hold is +7.7 ps at worst (FF, both
+modes). Power at SS is 150.0 mW, static drop 2.11% on VSS, and DRC,
+LVS, the bench, gate-level simulation, the mutants (30 of 30, and 19 of
+20 in control with the twentieth proved equivalent) and the equivalence
+with the RTL all passed. ``record`` passed against the seventh run's
+figures.
+
 Mutants
 -------
 
