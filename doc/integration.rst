@@ -6,6 +6,29 @@ block is one flat hard macro with twenty register-file macros inside. The
 ports and registers are described in the interface document, and the
 internal structure in the plan.
 
+Release 1.0
+-----------
+
+Release 1.0 is the layout of the twelfth run: ``make signoff
+THREADS=8`` from an empty build folder, whose checkout ended at
+``127fb0e`` (see the run record for the moves of its checkout ahead of
+each ECO). Its sign-off ended ``SIGNOFF PASS`` and every own check
+passed; ``signoff run --release`` on the same build, from this
+repository at ``207f3d8``, ended ``SIGNOFF PASS`` with 29 checks passed, the comparison with the locked limits among them. The hand-off views
+below were written from that build with ``make views``, and every view passed its check (680 s);
+``make views-selftest`` saw every broken view fail (138 s).
+
+What the release does not cover:
+
+* The register-file macros have a typical view only. Macro timing at SS
+  and FF and the macro power are estimates (see Register-file timing and
+  power).
+* Sign-off's DRC ran on a sample of the die's windows: 160 of 294 over
+  five runs (three further seeds), all clean.
+* Setup at SS has 11.0 ps of margin at sign-off, hold 7.7 ps (FF).
+* No clean ``make signoff`` from an empty build at one commit, without
+  moves of the checkout, was run for this release.
+
 Clocks
 ------
 
@@ -17,9 +40,9 @@ paths, so the two clocks must arrive at the block pins with their edges
 aligned. The skew budget between them at the pins is the hold
 uncertainty of the timing constraints (8 ps), because the block balances
 its own two trees against each other. The mean insertion delay from each
-clock pin to its registers is 329 ps at SS, 243 ps at TT and 195 ps at
-FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (sign-off of the
-seventh routed run). The Liberty models carry these delays.
+clock pin to its registers is 332 ps at SS, 244 ps at TT and 195 ps at
+FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (the clock
+insertion check of the twelfth run). The Liberty models carry these delays.
 
 In scan shift, drive ``clk`` as the scan clock (100 MHz), hold
 ``test_mode`` and ``scan_en`` high, and leave ``cfg_clk`` free. The block
@@ -90,19 +113,19 @@ activity that the specification states, so it is an estimate.
 =============================== ========== ==========
 Figure                          SS         TT
 =============================== ========== ==========
-Standard cells, full load       21.83 mW   26.41 mW
-Standard cells, idle            2.77 mW    2.73 mW
-Idle over full load             12.7%      10.3%
+Standard cells, full load       21.73 mW   26.29 mW
+Standard cells, idle            2.83 mW    2.80 mW
+Idle over full load             13.0%      10.7%
 Macros, full load               128.3 mW   \-
-Whole block, full load          150.1 mW   \-
+Whole block, full load          150.0 mW   \-
 =============================== ========== ==========
 
-At SS the standard cells draw 7.84 mW in the clock
+At SS the standard cells draw 7.76 mW in the clock
 network, 8.56 mW in the registers and
-5.45 mW in the logic at full load. Leakage
+5.43 mW in the logic at full load. Leakage
 is 3.08 mW in all, macros included. The block
 figures at SS are sign-off's and the standard-cell figures the idle power
-check's, both on the seventh run (a7951ab and 22bb668).
+check's, both on the twelfth run (127fb0e).
 
 The static IR drop inside the block at SS, with the supplies fed at
 every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The
