@@ -345,6 +345,41 @@ LVS, the bench, gate-level simulation, the mutants (30 of 30, and 19 of
 with the RTL all passed. ``record`` passed against the seventh run's
 figures.
 
+Release run
+-----------
+
+``signoff run signoff/wetzlar_hist.toml -D build=build/run12 -j 6
+--release`` from this repository at ``207f3d8``, whose flow is that of
+``127fb0e`` (only documents and run records changed in between), on the
+twelfth run's build, ended ``SIGNOFF PASS wetzlar_hist: 29 passed``,
+with ``lock`` passing (2 of 2 items) and ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` not applicable
+(``runs/excerpts/release_run12.txt``). Its figures equal those of the
+``make signoff`` run: setup +0.011032 ns, hold +0.007666 ns, 150 mW.
+``signoff run --record`` on the same build then renewed
+``runs/signoff.csv`` in a run of its own, since the command refuses
+``--release`` and ``--record`` together; it ended ``SIGNOFF PASS
+wetzlar_hist: 28 passed``, with ``record`` not applicable in a recording
+run.
+
+DRC on further windows
+----------------------
+
+The deck checks 59 of the die's 294 windows of 10 um a run. Three more
+draws (``--only drc --seed 1``, ``2`` and ``3``, each with its own
+``--out``) were run on the same GDS, and all passed. With the draw of the
+two full runs, ``scripts/drc_windows.py`` counts 160 of the 294 windows
+(54.4%) checked (``runs/excerpts/drc_seeds_run12.txt``). The other 134
+windows were not checked by the deck.
+
+Hand-off views
+--------------
+
+``make views THREADS=3`` on the twelfth run's build wrote every view and
+its check ended ``views_check: every view passed`` after 680 s.
+``make views-selftest THREADS=3`` then ended ``views_check: self-test:
+every broken view failed`` after 138 s.
+
 Mutants
 -------
 
@@ -358,14 +393,12 @@ survived the clean rebuild are caught by the case ``allocator``
 Not done
 --------
 
-* No clean ``make signoff`` at one commit has passed every sign-off and
-  own check on these limits, so ``signoff run --release`` was not run,
-  and the DRC deck was not run with further seeds on a release build.
-  ``scripts/drc_windows.py`` counts 60 of the 294 windows over the fourth
-  run and the clean rebuild together.
-* The hand-off views were written and checked on the seventh run
-  (``make views``: every view passed, 629 s), not on a signed-off build
-  of the committed RTL.
+* No clean ``make signoff`` from an empty build at one commit, without a
+  move of the checkout, was run at ``127fb0e`` or later. The twelfth run
+  started clean at ``bb2ae4e``; its stamps show that every stage up to
+  routing read the same inputs at ``127fb0e``.
+* DRC covered 160 of the 294 windows, not all.
 * The ECO does not read the shift constraints, whose port budgets count
   from the scan clock's mean. On the third run that difference reached
-  21.2 ps of hold; on the present flow it was none.
+  21.2 ps of hold; on the twelfth run sign-off's worst hold was the same
+  in both modes (+7.7 ps at FF).
