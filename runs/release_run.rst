@@ -345,6 +345,13 @@ LVS, the bench, gate-level simulation, the mutants (30 of 30, and 19 of
 with the RTL all passed. ``record`` passed against the seventh run's
 figures.
 
+Stage times of the twelfth run at 8 threads, from its stage logs and
+stamps: synthesis to scan stitching 6 minutes, clock trees 867 s, routing
+3,735 s (of which repair at global route 2,341 s), the fourth ECO 757 s
+(detailed routing 510 s of it), the leakage step 612 s, the GDS about
+2 minutes, sign-off about 15 minutes and the own checks about 13 minutes:
+some 2 hours 20 minutes for a run straight through.
+
 Release run
 -----------
 
