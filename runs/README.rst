@@ -39,6 +39,8 @@ Twelfth run, first sign-off     bb2ae4e   sign-off    -11.7    -261.4     +6.7  
 Twelfth run, sign-off           bb2ae4e   sign-off    +11.0    0          +7.7   0         0     \-
                                 and
                                 127fb0e
+Thirteenth run, sign-off        2930ec1   sign-off    +10.8    0          +7.7   0         0     \-
+(release 1.0)
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -56,8 +58,8 @@ records:
   failing checks of the second routed run to ``SIGNOFF PASS`` on the
   fourth.
 * ``release_run.rst``: the closure at the limits taken at SS (idle power,
-  leakage step, ECO margins), the sixth to twelfth runs and the release
-  run.
+  leakage step, ECO margins), the sixth to twelfth runs, and the
+  thirteenth run, which is release 1.0.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one

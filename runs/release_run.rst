@@ -352,8 +352,8 @@ stamps: synthesis to scan stitching 6 minutes, clock trees 867 s, routing
 2 minutes, sign-off about 15 minutes and the own checks about 13 minutes:
 some 2 hours 20 minutes for a run straight through.
 
-Release run
------------
+Release run on the twelfth run's build
+--------------------------------------
 
 ``signoff run signoff/wetzlar_hist.toml -D build=build/run12 -j 6
 --release`` from this repository at ``207f3d8``, whose flow is that of
@@ -369,8 +369,8 @@ with ``lock`` passing (2 of 2 items) and ``frozen``, ``antenna``,
 wetzlar_hist: 28 passed``, with ``record`` not applicable in a recording
 run.
 
-DRC on further windows
-----------------------
+DRC on further windows of the twelfth run
+-----------------------------------------
 
 The deck checks 59 of the die's 294 windows of 10 um a run. Three more
 draws (``--only drc --seed 1``, ``2`` and ``3``, each with its own
@@ -379,13 +379,93 @@ two full runs, ``scripts/drc_windows.py`` counts 160 of the 294 windows
 (54.4%) checked (``runs/excerpts/drc_seeds_run12.txt``). The other 134
 windows were not checked by the deck.
 
-Hand-off views
---------------
+Hand-off views of the twelfth run
+---------------------------------
 
 ``make views THREADS=3`` on the twelfth run's build wrote every view and
 its check ended ``views_check: every view passed`` after 680 s.
 ``make views-selftest THREADS=3`` then ended ``views_check: self-test:
 every broken view failed`` after 138 s.
+
+Thirteenth run: release 1.0
+---------------------------
+
+``make signoff THREADS=8`` in a clean checkout of ``2930ec1`` with an
+empty build folder (``build/run13``), straight through, with no move of
+the checkout. Its flow is that of ``127fb0e``. Every stage up to repair
+at global route read the same figures as the twelfth run, line for line.
+Detailed routing at 8 threads does not repeat exactly, and left 1.6 ps
+less setup::
+
+   route: after repair at global route, setup WNS -41.7 ps TNS -1718.9 ps, hold WNS 14.2 ps TNS 0.0 ps
+   route: after detailed route, extracted, setup WNS -25.8 ps TNS -629.4 ps, hold WNS 7.5 ps TNS 0.0 ps
+   eco: gate u_readout.u_clock_gate.u_icg -23.6 ps early on the free-running registers, launch slack 187.342 ps, one delay buffer added
+   eco: 19 endpoints under 5 ps of hold given 130 delay buffers
+   eco: router violations 0
+   eco: after the ECO, extracted, setup WNS 24.1 ps TNS 0.0 ps, hold WNS 4.5 ps TNS 0.0 ps
+   leakage: setup floor 10.3 ps at SS
+   leakage: after, setup WNS 10.8 ps TNS 0.0 ps, hold WNS 7.7 ps TNS 0.0 ps
+   leakage: SS leakage 3647.7 uW before, 3053.2 uW after, 61018 cells of a slower flavour
+
+The ECO also delayed the gated subtrees of channel 4 (-10.3 ps) and of
+the shot table (-13.6 ps) by one buffer each. The flow's reports, one
+corner a session (``func``, ps):
+
+=================== ======== ======== ======== ======== ======== ========
+Stage               Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=================== ======== ======== ======== ======== ======== ========
+Routed              -25.8    +70.4    +118.4   +26.2    +20.8    +9.8
+After the ECO       +11.3    +103.3   +143.0   +23.9    +13.3    +4.5
+After leakage       +10.8    +104.9   +145.5   +22.9    +14.9    +7.7
+=================== ======== ======== ======== ======== ======== ========
+
+Its sign-off ended ``SIGNOFF PASS wetzlar_hist: 28 passed``
+(``runs/excerpts/signoff_run13.txt``), with ``lock`` not applicable from
+the clean checkout's folder, and every own check passed
+(``runs/excerpts/own_checks_run13.txt``):
+
+======================== ========== ========== ========== ========== ========== ==========
+Mode                     Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+======================== ========== ========== ========== ========== ========== ==========
+``func``                 +10.8      +122.2     +162.0     +22.9      +14.9      +7.7
+``shift``                +897.4     +913.1     +922.0     +22.9      +14.9      +7.7
+======================== ========== ========== ========== ========== ========== ==========
+
+The worst setup path at SS runs from
+``g_chan[1].u_chan.u_merge.credit_return[1]_reg`` to
+``u_frontend.u_allocator.credit_ge[0]_reg``, and the next ones lie within
+a picosecond of it, since the leakage step slows paths down to its
+floor. Power at SS is 150.0 mW (macros 128.3 mW, leakage 3.08 mW), the
+static drop 2.11% on VSS (13.3 mV), and the idle power check read 13.0%
+at SS (2.834 mW over 21.739 mW), 10.7% at TT and FF. SLVT is 1.82% of
+77,658 cells, and the 22 scan chains shift on the final netlist.
+
+Stage times at 8 threads, from the stage logs: synthesis to scan
+stitching 5 minutes, clock trees 902 s, routing 4,632 s (of which repair
+at global route 3,235 s and detailed routing 1,280 s), the ECO 841 s
+(detailed routing 572 s of it), the leakage step 629 s, the GDS 2
+minutes, sign-off 13 minutes and the own checks 16 minutes: 2 hours 39
+minutes in all. The DRC seeds, the release run and the views ran beside
+the own checks, which slowed them.
+
+``signoff run signoff/wetzlar_hist.toml -D build=build/run13 -j 6
+--release`` from this repository at ``2930ec1`` ended ``SIGNOFF PASS
+wetzlar_hist: 29 passed``, with ``lock`` passing
+(``runs/excerpts/release_run13.txt``). ``signoff run --record`` on the
+same build then renewed ``runs/signoff.csv`` and ended ``SIGNOFF PASS wetzlar_hist:
+28 passed``, with ``record`` not applicable in a recording run.
+
+Ten further DRC draws (``--seed 1`` to ``10``, each with its own
+``--out``) on the release GDS were all clean. With the draw of the full
+runs, ``scripts/drc_windows.py`` counts 218 of the 294 windows (74.1%)
+checked (``runs/excerpts/drc_seeds_run13.txt``). Seeds 1 to 3 draw the
+same windows as on the twelfth run's GDS, and each later seed adds fewer
+new windows (16 for ``--seed 4``, 2 for ``--seed 10``).
+
+``make views THREADS=3`` on the release build wrote every view, and its
+check ended ``views_check: every view passed`` after 693 s.
+``make views-selftest THREADS=3`` then ended ``views_check: self-test:
+every broken view failed`` after 147 s.
 
 Mutants
 -------
@@ -400,12 +480,11 @@ survived the clean rebuild are caught by the case ``allocator``
 Not done
 --------
 
-* No clean ``make signoff`` from an empty build at one commit, without a
-  move of the checkout, was run at ``127fb0e`` or later. The twelfth run
-  started clean at ``bb2ae4e``; its stamps show that every stage up to
-  routing read the same inputs at ``127fb0e``.
-* DRC covered 160 of the 294 windows, not all.
+* DRC covered 218 of the 294 windows, not all.
 * The ECO does not read the shift constraints, whose port budgets count
   from the scan clock's mean. On the third run that difference reached
-  21.2 ps of hold; on the twelfth run sign-off's worst hold was the same
-  in both modes (+7.7 ps at FF).
+  21.2 ps of hold; on the thirteenth run sign-off's worst hold was the
+  same in both modes (+7.7 ps at FF).
+* Detailed routing at 8 threads gave a slightly different layout on the
+  twelfth and thirteenth runs from the same inputs, so a rebuild repeats
+  the figures only to within a few picoseconds.
