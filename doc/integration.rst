@@ -9,25 +9,25 @@ internal structure in the plan.
 Release 1.0
 -----------
 
-Release 1.0 is the layout of the twelfth run: ``make signoff
-THREADS=8`` from an empty build folder, whose checkout ended at
-``127fb0e`` (see the run record for the moves of its checkout ahead of
-each ECO). Its sign-off ended ``SIGNOFF PASS`` and every own check
-passed; ``signoff run --release`` on the same build, from this
-repository at ``207f3d8``, ended ``SIGNOFF PASS`` with 29 checks passed, the comparison with the locked limits among them. The hand-off views
-below were written from that build with ``make views``, and every view passed its check (680 s);
-``make views-selftest`` saw every broken view fail (138 s).
+Release 1.0 is the layout of the thirteenth run: ``make signoff
+THREADS=8`` in a clean checkout of ``2930ec1`` with an empty build
+folder, straight through to the GDS. Its sign-off ended ``SIGNOFF PASS``
+with 28 checks passed, and every own check passed. ``signoff run
+--release`` on the same build, from this repository at ``2930ec1``,
+ended ``SIGNOFF PASS`` with 29 checks passed, the comparison with the
+locked limits among them. Later commits change only documents, run
+records and the layout picture. The hand-off views below were written
+from that build with ``make views``, and every view passed its check
+(693 s). ``make views-selftest`` saw every broken view fail (147 s).
 
 What the release does not cover:
 
 * The register-file macros have a typical view only. Macro timing at SS
   and FF and the macro power are estimates (see Register-file timing and
   power).
-* Sign-off's DRC ran on a sample of the die's windows: 160 of 294 over
-  five runs (three further seeds), all clean.
-* Setup at SS has 11.0 ps of margin at sign-off, hold 7.7 ps (FF).
-* No clean ``make signoff`` from an empty build at one commit, without
-  moves of the checkout, was run for this release.
+* Sign-off's DRC ran on a sample of the die's windows: 218 of 294 over
+  twelve runs (ten further seeds), all clean.
+* Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF).
 
 Clocks
 ------
@@ -42,7 +42,7 @@ uncertainty of the timing constraints (8 ps), because the block balances
 its own two trees against each other. The mean insertion delay from each
 clock pin to its registers is 332 ps at SS, 244 ps at TT and 195 ps at
 FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (the clock
-insertion check of the twelfth run). The Liberty models carry these delays.
+insertion check of the thirteenth run). The Liberty models carry these delays.
 
 In scan shift, drive ``clk`` as the scan clock (100 MHz), hold
 ``test_mode`` and ``scan_en`` high, and leave ``cfg_clk`` free. The block
@@ -113,8 +113,8 @@ activity that the specification states, so it is an estimate.
 =============================== ========== ==========
 Figure                          SS         TT
 =============================== ========== ==========
-Standard cells, full load       21.73 mW   26.29 mW
-Standard cells, idle            2.83 mW    2.80 mW
+Standard cells, full load       21.74 mW   26.29 mW
+Standard cells, idle            2.83 mW    2.81 mW
 Idle over full load             13.0%      10.7%
 Macros, full load               128.3 mW   \-
 Whole block, full load          150.0 mW   \-
@@ -122,10 +122,10 @@ Whole block, full load          150.0 mW   \-
 
 At SS the standard cells draw 7.76 mW in the clock
 network, 8.56 mW in the registers and
-5.43 mW in the logic at full load. Leakage
+5.44 mW in the logic at full load. Leakage
 is 3.08 mW in all, macros included. The block
 figures at SS are sign-off's and the standard-cell figures the idle power
-check's, both on the twelfth run (127fb0e).
+check's, both on the thirteenth run (2930ec1).
 
 The static IR drop inside the block at SS, with the supplies fed at
 every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The
@@ -268,8 +268,9 @@ out 45 ps too early at 10 fF at TT. Each clock-to-output table is
 therefore replaced by the late or early arrival that OpenSTA finds on
 the routed block with the table's load on every output, and the output
 pins carry no capacitance of their own. The early clock to output is up
-to 174 ps (SS), 127 ps (TT) and 101 ps (FF) below the late one, on the
-AXI handshake outputs, whose late path runs through the reset AND gate.
+to 248 ps (SS), 171 ps (TT) and 135 ps (FF) below the late one, on
+``ev_ready`` and the AXI handshake outputs, whose late path starts at the
+reset synchronizer and ends in the gate that holds the output low in reset.
 
 The ``shift`` models come from ``flow/sdc/shift.sdc`` in the same way.
 In every model session, as in the sign-off timing, the clock gates'
@@ -355,9 +356,9 @@ The target ends by reading every view back and fails on any error:
   clock to output may exceed the late one, and no two corners may have
   the same model.
 
-For the layout in ``build/run5`` the largest differences were 0.36 ps
-on clock to output (SS), from the interpolation between the table
-loads, and 0.005 ps on setup and hold. ``make views-selftest`` breaks
+For the release layout (``build/run13``) the largest differences were
+0.38 ps on clock to output (SS), from the interpolation between the
+table loads, and 0.002 ps on setup and hold. ``make views-selftest`` breaks
 each view in turn (22 cases, such as a drawn register file in the GDS, a
 cell without ``VDD``, a pin moved off its edge, a hole in the M3
 obstruction, a slower clock to output, an early model equal to the late

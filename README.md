@@ -11,51 +11,52 @@ for the event ring.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of the twelfth run (drawn by the routing step of `make gds` without the supply nets, before the ECO, and reduced by `make picture`): histogram macros in facing pairs along the north and south edges with each channel's logic between them, the four ring macros in the middle band, the event pins on the west edge, the read-out pins on the east edge and the AXI pins on the south edge. `doc/images/placed_units.png` colours the placed flops by unit.
+The picture shows the routed block of the thirteenth run (drawn by the routing step of `make gds` without the supply nets, before the ECO, and reduced by `make picture`): histogram macros in facing pairs along the north and south edges with each channel's logic between them, the four ring macros in the middle band, the event pins on the west edge, the read-out pins on the east edge and the AXI pins on the south edge. `doc/images/placed_units.png` colours the placed flops by unit.
 
 ## Status
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Signed off: `SIGNOFF PASS`.** The twelfth run's `make signoff THREADS=8` ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. Setup is +11.0 ps at SS in `func`, hold +7.7 ps at worst (FF), static drop 2.11% at SS, power 150.0 mW at SS, and the idle power check passed at SS with 13.0% (2.832 mW over 21.732 mW). `signoff run --release` on the same build, from this checkout at `207f3d8`, ended `SIGNOFF PASS wetzlar_hist: 29 passed`, with `lock` compared. The run record is `runs/release_run.rst`, with `runs/excerpts/signoff_run12.txt`, `runs/excerpts/release_run12.txt` and `runs/excerpts/own_checks_run12.txt`. `signoff/pending` lists no open item.
+**Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. Setup is +10.8 ps at SS in `func`, hold +7.7 ps at worst (FF), static drop 2.11% at SS, power 150.0 mW at SS, and the idle power check passed at SS with 13.0% (2.834 mW over 21.739 mW). `signoff run --release` on the same build, from this repository at `2930ec1`, ended `SIGNOFF PASS wetzlar_hist: 29 passed`, with `lock` compared, and `signoff run --record` renewed `runs/signoff.csv` from it. Later commits change only documents, run records and the layout picture. The run record is `runs/release_run.rst`, with `runs/excerpts/signoff_run13.txt`, `runs/excerpts/release_run13.txt` and `runs/excerpts/own_checks_run13.txt`. `signoff/pending` lists no open item.
 
-**Release 1.0.** Made from the twelfth run's build: the release run above, DRC with three further seeds, all clean, which with the draw of the two full runs covered 160 of the die's 294 windows (`scripts/drc_windows.py`, `runs/excerpts/drc_seeds_run12.txt`), and the hand-off views (`make views`: every view passed its check, 680 s; `make views-selftest`: every broken view failed, 138 s). The release notes are in `doc/integration.rst`.
+DRC with ten further seeds on the release GDS was clean in every run, and with the draw of the full runs covered 218 of the die's 294 windows (`scripts/drc_windows.py`, `runs/excerpts/drc_seeds_run13.txt`). `make views` on the release build wrote every hand-off view and each passed its check (693 s), and `make views-selftest` saw every broken view fail (147 s). The release notes are in `doc/integration.rst`.
 
 **Open, and what the run did not cover.**
 
-- The twelfth run was not one clean `make signoff` at a single commit. It started from an empty build folder in a clean checkout of `bb2ae4e`, and its checkout was moved four times, each time ahead of a new ECO, last to `127fb0e`; each move changed only the ECO stage (`flow/eco.tcl` and its settings in `flow/config.mk` and `Makefile`) and, at the last, the leakage step's floor, and every earlier stage read its inputs unchanged (`stamp: route: inputs unchanged`). A clean `make signoff` from an empty build at `127fb0e` or later was not run.
-- Setup at SS has 11.0 ps of margin at sign-off. The flow's own session, which loads SS and FF together, reads the port budgets from another reference register than sign-off (the register nearest the mean clock arrival depends on the corners loaded); on the twelfth run the difference reached 17 to 21 ps on `ro_ready`. The ECO therefore repairs setup to 30 ps in its own view.
-- The `scan_en` port drives 14 scan-enable pins in channel 4 directly. Neither sign-off mode times them (both hold `scan_en` by case analysis); in the flow's view with `scan_en` free they missed hold by up to 60 ps until the ECO gave each a chain of delay buffers.
-- DRC ran on 160 of the die's 294 windows over five runs, not on all of them.
+- Setup at SS has 10.8 ps of margin at sign-off. The flow's own session, which loads SS and FF together, reads the port budgets from another reference register than sign-off (the register nearest the mean clock arrival depends on the corners loaded); on the twelfth run the difference reached 17 to 21 ps on `ro_ready`. The ECO therefore repairs setup to 30 ps in its own view.
+- Many paths lie within a few picoseconds of the worst, since the leakage step slows paths down to the setup that the ECO left (its floor was 10.3 ps at SS). On the twelfth run one stage of the read-out's enable tree took 136 ps at SS (a `BUFx12f` with a long wire) on the paths from `ro_ready`. Better buffering of that net was not tried.
+- The `scan_en` port drives 14 scan-enable pins in channel 4 directly. Neither sign-off mode times them (both hold `scan_en` by case analysis); in the flow's view with `scan_en` free the ECO gives each a chain of delay buffers.
+- DRC ran on 218 of the die's 294 windows, not on all of them.
 - The register-file macros have a typical view only, so macro timing at SS and FF and the macro power are estimates.
+- Detailed routing at 8 threads does not repeat exactly. The thirteenth run read every stage up to global-route repair the same as the twelfth, line for line, and 1.6 ps less setup after detailed routing (-25.8 against -24.2 ps).
 
 ## Targets and results
 
-The figures come from the twelfth run (`build/run12`): `make signoff THREADS=8` in a clean checkout of `bb2ae4e` with an empty build folder, with the checkout moved to `127fb0e` ahead of its last ECO (the moves changed only the ECO stage, its settings and the leakage step's floor); every earlier stage read its inputs unchanged. Its RTL is that of `132d9f2`. The sign-off figures are those of its `make signoff`, which ended `SIGNOFF PASS`.
+The figures come from the thirteenth run (`build/run13`): `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder, straight through. Its RTL is that of `132d9f2`. The sign-off figures are those of its `make signoff`, which ended `SIGNOFF PASS`.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, setup at SS, `func` | +11.0 ps (TT +121.5 ps, FF +162.0 ps); `shift` +898.1 ps or more | sign-off, twelfth run |
-| Hold at every corner and mode | +7.7 ps worst (FF); SS +23.7 ps, TT +14.6 ps, FF +7.7 ps | same |
+| Core clock 943 ps, setup at SS, `func` | +10.8 ps (TT +122.2 ps, FF +162.0 ps); `shift` +897.4 ps or more | sign-off, thirteenth run |
+| Hold at every corner and mode | +7.7 ps worst (FF); SS +22.9 ps, TT +14.9 ps, FF +7.7 ps | same |
 | Update latency at most 9 cycles | 8 cycles | bench `latency`, same |
 | First read-out word at most 13 cycles after the shot end | 12 cycles | same |
 | Three events per cycle sustained | 3,150 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
 | One channel alone retires one update per cycle | 1,010 updates per 1,000 cycles | bench `one_channel`, same |
 | Coverage 90% of lines and branches | 100% lines, 99.3% branches | same |
 | Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the 20th proved equivalent) | same |
-| About 64,000 cells after synthesis and 78,000 routed at `QUEUE_DEPTH` 10 (plan, section Sizes) | 64,595 cells after synthesis, 77,657 placed standard cells | same |
+| About 64,000 cells after synthesis and 78,000 routed at `QUEUE_DEPTH` 10 (plan, section Sizes) | 64,595 cells after synthesis, 77,658 placed standard cells | same |
 | Utilization 52%, outline 1.5:1, die at most 27,338 um2 | die 202.50 x 135.00 um (27,338 um2) | same |
 | Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router or DRC violation | same |
-| Port registers within 5% of the period of the mean clock arrival | `func`: 25.8 ps worst on `core_clk` (limit 47.2 ps), 2.3 ps on `cfg_clk` (limit 94.3 ps); `shift`: 46.7 ps (limit 500 ps) | same |
-| Clock-pin slew at most 60 ps at TT | 37.3 ps | same |
+| Port registers within 5% of the period of the mean clock arrival | `func`: 27.3 ps worst on `core_clk` (limit 47.2 ps), 2.3 ps on `cfg_clk` (limit 94.3 ps); `shift`: 46.4 ps (limit 500 ps) | same |
+| Clock-pin slew at most 60 ps at TT | 39.1 ps | same |
 | Static IR drop at most 3% per rail, at SS | 2.11% (13.3 mV of 630 mV) | same |
 | Power at SS on the workload | 150.0 mW, of which 128.3 mW in the macros (1.2 mW each at full activity, an estimate) | same |
-| SLVT at most 25% of cells | 1.82% of 77,657 cells (LVT 20.3%, RVT 77.9%) | `make own-checks`, twelfth run |
+| SLVT at most 25% of cells | 1.82% of 77,658 cells (LVT 20.4%, RVT 77.8%) | `make own-checks`, thirteenth run |
 | Scan chains of at most 500 flops | 22 chains: 21 of 450 or 451 flops and the configuration domain's 73 | same |
 | Every chain shifts | all 22 chains | same |
 | No control output unknown after reset (four-state) | none unknown on the final netlist | same |
-| Idle standard-cell power at most 15% of full load, at SS | 13.0% (2.832 mW over 21.732 mW); TT 10.7%, FF 10.6% | same |
-| `cfg_clk` balanced with `core_clk` | mean insertion of `core_clk` less `cfg_clk`: -5.1 ps at SS, -5.3 ps at TT, -2.1 ps at FF | same |
+| Idle standard-cell power at most 15% of full load, at SS | 13.0% (2.834 mW over 21.739 mW); TT 10.7%, FF 10.7% | same |
+| `cfg_clk` balanced with `core_clk` | mean insertion of `core_clk` less `cfg_clk`: -4.9 ps at SS, -5.1 ps at TT, -1.9 ps at FF | same |
 | No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI |
 
 At `QUEUE_DEPTH` 8, the depth of the original plan, the workload run gives 2,932 events per 1,000 cycles, below the three events per cycle that the specification asks for at 8 entries. The depth was set to 10, the smallest that meets the locked rate goal (see `runs/rate_study.rst`). The planned size of the plan replaces the specification's estimate of about 50,000 cells. About a third of the synthesized cells are the read-out collector, with its skid buffer of four 513-bit words, and the ring's shot table of 64 start pointers.
