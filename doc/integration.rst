@@ -157,8 +157,8 @@ Hand-off views
 --------------
 
 The views of a routed run are written by ``make views`` into the
-``views`` folder of its build, for example ``make views BUILD=build/run5
-THREADS=3`` into ``build/run5/views/``. The target reads the run's final
+``views`` folder of its build, for example ``make views BUILD=build/run13
+THREADS=3`` into ``build/run13/views/``. The target reads the run's final
 database, netlist, GDS, parasitics and pin order as they are and reruns
 no stage, so you must run ``make gds`` first. It runs up to three
 OpenROAD sessions at a time, which share the ``THREADS`` given, and
@@ -307,19 +307,19 @@ register it chose, and count the clock tree as built unless
 are the committed text. They use OpenSTA's Tcl commands (``get_name``,
 ``all_inputs``) and need only the netlist and the kit's libraries.
 
-===== ====== ================================================== ===========================
-Mode  Corner ``core_clk`` (``scan_clk`` in shift)               ``cfg_clk``
-===== ====== ================================================== ===========================
-func  SS     ``g_chan[5].u_chan.u_merge.merge_delta[3]_reg``    ``u_axi.read_index[4]_reg``
-func  TT     ``g_chan[5].u_chan.u_queue.entry[22]_reg``         ``u_axi.read_index[4]_reg``
-func  FF     ``g_chan[6].u_chan.u_update.sample_delta[23]_reg`` ``u_axi.read_accept_reg``
-shift SS     ``g_chan[4].u_chan.u_update.new_data[24]_reg``     none
-shift TT     ``g_chan[5].u_chan.u_queue.entry[32]_reg``         none
-shift FF     ``u_readout.ro_data[394]_reg``                     none
-===== ====== ================================================== ===========================
+===== ====== ============================================== ============================
+Mode  Corner ``core_clk`` (``scan_clk`` in shift)           ``cfg_clk``
+===== ====== ============================================== ============================
+func  SS     ``u_readout.skid_data[262]_reg``               ``u_axi.s_axi_rdata[8]_reg``
+func  TT     ``u_readout.ro_data[200]_reg``                 ``u_axi.s_axi_rdata[6]_reg``
+func  FF     ``u_readout.skid_data[1716]_reg``              ``u_axi.s_axi_rdata[3]_reg``
+shift SS     ``g_chan[2].u_chan.u_merge.merge_addr[4]_reg`` none
+shift TT     ``u_readout.skid_data[926]_reg``               none
+shift FF     ``u_readout.skid_data[1900]_reg``              none
+===== ====== ============================================== ============================
 
-The reference registers in the table are the choices for the layout in
-``build/run5``, and they change with every layout.
+The reference registers in the table are the choices for the release
+layout (``build/run13``), and they change with every layout.
 
 How the views are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
