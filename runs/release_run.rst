@@ -467,6 +467,15 @@ check ended ``views_check: every view passed`` after 693 s.
 ``make views-selftest THREADS=3`` then ended ``views_check: self-test:
 every broken view failed`` after 147 s.
 
+The clean checkout was then moved to ``a805948``, which adds the
+documents and run records of this release, and ``make signoff
+THREADS=8`` was run again on the same build. Every stage read its inputs
+unchanged (``stamp: leakage: inputs unchanged``), sign-off ended
+``SIGNOFF PASS wetzlar_hist: 28 passed`` with ``record`` passing against
+the renewed ``runs/signoff.csv``, and every own check passed. A
+``make test THREADS=4`` in a fresh clone of ``a805948`` with an empty
+``HOME`` passed 7 of 7.
+
 Mutants
 -------
 

@@ -17,7 +17,7 @@ The picture shows the routed block of the thirteenth run (drawn by the routing s
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. Setup is +10.8 ps at SS in `func`, hold +7.7 ps at worst (FF), static drop 2.11% at SS, power 150.0 mW at SS, and the idle power check passed at SS with 13.0% (2.834 mW over 21.739 mW). `signoff run --release` on the same build, from this repository at `2930ec1`, ended `SIGNOFF PASS wetzlar_hist: 29 passed`, with `lock` compared, and `signoff run --record` renewed `runs/signoff.csv` from it. Later commits change only documents, run records and the layout picture. The run record is `runs/release_run.rst`, with `runs/excerpts/signoff_run13.txt`, `runs/excerpts/release_run13.txt` and `runs/excerpts/own_checks_run13.txt`. `signoff/pending` lists no open item.
+**Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. Setup is +10.8 ps at SS in `func`, hold +7.7 ps at worst (FF), static drop 2.11% at SS, power 150.0 mW at SS, and the idle power check passed at SS with 13.0% (2.834 mW over 21.739 mW). `signoff run --release` on the same build, from this repository at `2930ec1`, ended `SIGNOFF PASS wetzlar_hist: 29 passed`, with `lock` compared, and `signoff run --record` renewed `runs/signoff.csv` from it. Later commits change only documents, run records and the layout picture. At `a805948`, `make signoff` on the same build read every stage's inputs unchanged and again ended `SIGNOFF PASS wetzlar_hist: 28 passed`, with every own check passing. The release is tagged `v1.0`. The run record is `runs/release_run.rst`, with `runs/excerpts/signoff_run13.txt`, `runs/excerpts/release_run13.txt` and `runs/excerpts/own_checks_run13.txt`. `signoff/pending` lists no open item.
 
 DRC with ten further seeds on the release GDS was clean in every run, and with the draw of the full runs covered 218 of the die's 294 windows (`scripts/drc_windows.py`, `runs/excerpts/drc_seeds_run13.txt`). `make views` on the release build wrote every hand-off view and each passed its check (693 s), and `make views-selftest` saw every broken view fail (147 s). The release notes are in `doc/integration.rst`.
 
