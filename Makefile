@@ -22,6 +22,7 @@ CHECK_DIR := $(PLACE_DIR)/checks
 KIT_TCL := $(KIT_DIR)/kit.tcl
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).synth.v
 FUNC_SDC := flow/sdc/func.sdc
+SHIFT_SDC := flow/sdc/shift.sdc
 SIGNOFF_CONFIG := signoff/wetzlar_hist.toml
 CI_DIR := $(BUILD)/ci
 LAYOUT_DIR := $(BUILD)/layout
@@ -40,8 +41,11 @@ SYNTH_INCLUDE_DIRS := $(call design_list,inc)
 export THREADS KIT_TCL DESIGN_TOP MACRO_HALO PLACE_DENSITY MIN_ROUTING_LAYER MIN_CLOCK_ROUTING_LAYER \
   MAX_ROUTING_LAYER DONT_USE_CELLS
 export QT_QPA_PLATFORM := offscreen
+# The stage sessions read the scan mode's view in a session of their own (flow/hold_repair.tcl)
+export OPENROAD_EXE := $(OPENROAD)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 
-.PHONY: all kit synth scan floorplan pdn global place stitch cts route eco leakage gds signoff ci-flow check-stages check-placed \
+.PHONY: all kit synth scan floorplan pdn global place stitch scan-enable cts route eco leakage gds signoff ci-flow check-stages check-placed \
   check-stage-selftest check-floorplan test test-function test-early help clean-place clean-layout FORCE
 
 all: place
@@ -153,6 +157,18 @@ $(LAYOUT_DIR)/5_stitched.odb: $(STAMP_DIR)/stitch
 	  --max-length $(SCAN_CHAIN_MAX) --chain-list $(LAYOUT_DIR)/scan_chains.txt --threads $(THREADS) \
 	  2>&1 | tee $(LAYOUT_DIR)/logs/5_stitched.log; test $${PIPESTATUS[0]} -eq 0
 
+# Scan-enable tree in place of the buffers that placement's repair put on scan_en
+scan-enable: $(LAYOUT_DIR)/5_scan_enable.odb
+
+$(STAMP_DIR)/scan-enable: $(LAYOUT_DIR)/5_stitched.odb flow/scan_enable_tree.py $(KIT_TCL) FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(LAYOUT_DIR)/5_scan_enable.odb: $(STAMP_DIR)/scan-enable
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	$(OPENROAD_PYTHON) flow/scan_enable_tree.py $(LAYOUT_DIR)/5_stitched.odb $@ \
+	  --report $(LAYOUT_DIR)/reports/5_scan_enable.rpt --threads $(THREADS) \
+	  2>&1 | tee $(LAYOUT_DIR)/logs/5_scan_enable.log; test $${PIPESTATUS[0]} -eq 0
+
 # Run an OpenROAD script with its log under the layout folder
 LAYOUT_LOGGED = $(OPENROAD_RUN) -log $(LAYOUT_DIR)/logs/$(1).log $(2) > /dev/null || \
   { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(1) failed, see $(LAYOUT_DIR)/logs/$(1).log"; exit 1; }
@@ -183,17 +199,19 @@ CTS_SETTINGS = --setting CTS_WIRE_LAYER=$(CTS_WIRE_LAYER) --setting "CTS_ROOT_BU
   --setting CTS_HOLD_BUFFER_PERCENT=$(CTS_HOLD_BUFFER_PERCENT) --setting CTS_PORT_OFFSET=$(CTS_PORT_OFFSET) \
   --setting CTS_PORT_TARGET=$(CTS_PORT_TARGET) --setting CTS_PORT_TAP_LOADS=$(CTS_PORT_TAP_LOADS) \
   --setting CTS_PORT_RADIUS=$(CTS_PORT_RADIUS) --setting CTS_GATE_STEP=$(CTS_GATE_STEP) \
-  --setting CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) --setting CTS_GATE_BUFFER_LIMIT=$(CTS_GATE_BUFFER_LIMIT)
+  --setting CTS_GATE_TOLERANCE=$(CTS_GATE_TOLERANCE) --setting CTS_GATE_BUFFER_LIMIT=$(CTS_GATE_BUFFER_LIMIT) \
+  --setting ECO_HOLD_BUFFER=$(ECO_HOLD_BUFFER) --setting ECO_HOLD_BUFFER_DELAY=$(ECO_HOLD_BUFFER_DELAY) \
+  --setting ECO_HOLD_BUFFER_HOLD_DELAY=$(ECO_HOLD_BUFFER_HOLD_DELAY) --setting ECO_HOLD_CHAIN=$(ECO_HOLD_CHAIN)
 
 # Clock trees, macro clocks, balance of the two domains, then setup and hold repair
 cts: $(LAYOUT_DIR)/6_cts.odb
 
-$(STAMP_DIR)/cts: $(LAYOUT_DIR)/5_stitched.odb flow/cts.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/cts: $(LAYOUT_DIR)/5_scan_enable.odb flow/cts.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 
 $(LAYOUT_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/5_stitched.odb SDC_FILE=$(FUNC_SDC) \
+	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/5_scan_enable.odb SDC_FILE=$(FUNC_SDC) \
 	  $(call LAYOUT_LOGGED,6_cts,flow/cts.tcl)
 	@grep "^cts:" $(LAYOUT_DIR)/logs/6_cts.log
 	@$(call CORNER_REPORTS,$@,)
@@ -207,7 +225,7 @@ ROUTE_SETTINGS = --setting ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 # Global route, repair, fill, detailed route, parasitics and the final netlist
 route: $(LAYOUT_DIR)/7_routed.odb
 
-$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 $(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route
@@ -229,7 +247,7 @@ export ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOL
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
 
-$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco

@@ -45,9 +45,13 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Repair the new scan nets and ports before the tree
+# Repair the new scan nets and ports before the tree. scan_en is freed from its case
+# analysis for the repair, since a constant net is never repaired, so that any slew or
+# capacitance over the limit on the planned scan-enable tree is mended too.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 step_done "scan net repair"
 
@@ -580,6 +584,14 @@ slack_summary "after setup repair"
 hold_repair_off_ports -hold_margin $::env(CTS_HOLD_MARGIN) -setup_margin $::env(CTS_HOLD_SETUP_MARGIN) \
   -max_buffer_percent $::env(CTS_HOLD_BUFFER_PERCENT)
 slack_summary "after hold repair"
+
+# Hold in the scan mode's view, read on a copy of the database as it stands
+write_db $layout_dir/6_cts_hold.odb
+set shift_list [shift_view_list 6_cts $layout_dir/6_cts_hold.odb "" $::env(CTS_HOLD_MARGIN)]
+shift_view_hold_buffers $shift_list $::env(CTS_HOLD_MARGIN) $::env(CTS_HOLD_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN) \
+  $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_BUFFER_HOLD_DELAY) $::env(ECO_HOLD_BUFFER_DELAY) cts_shift_hold
+file delete $layout_dir/6_cts_hold.odb
+slack_summary "after hold repair in the scan view"
 step_done "timing repair"
 
 detailed_placement

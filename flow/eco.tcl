@@ -40,15 +40,23 @@ read_spef -corner ss $::env(SPEF_FILE)
 read_spef -corner ff $::env(SPEF_FILE)
 slack_summary "routed, extracted"
 
-# Stop here when the routed database already meets both margins and the slew and
-# capacitance limits. Hold is read with scan_en free, as it is repaired below.
+# Hold in the scan mode's view, read in a session of its own on the routed database and
+# its extracted parasitics
+set shift_list [shift_view_list 8_eco $::env(IN_DB) $::env(SPEF_FILE) $::env(ECO_HOLD_MARGIN)]
+set handle [open $shift_list]
+set shift_misses [expr {[llength [split [string trim [read $handle]] "\n"]] - 1}]
+close $handle
+
+# Stop here when the routed database already meets both margins, in both views, and the
+# slew and capacitance limits. Hold is read with scan_en free, as it is repaired below.
 set setup_wns [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 set hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
-if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0} {
+if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0
+    && $shift_misses == 0} {
   puts "eco: nothing to repair"
   write_db $layout_dir/8_eco.odb
   write_def $layout_dir/8_eco.def
@@ -339,6 +347,10 @@ unset_case_analysis [get_ports scan_en]
 endpoint_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN)
 set_case_analysis 0 [get_ports scan_en]
 slack_summary "endpoint hold buffers"
+# The same at the endpoints that the scan mode's view lists
+shift_view_hold_buffers $shift_list $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN) \
+  $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_BUFFER_HOLD_DELAY) $::env(ECO_HOLD_BUFFER_DELAY) eco_shift_hold
+slack_summary "endpoint hold buffers in the scan view"
 
 foreach net $kept_nets {
   $net setDoNotTouch 1

@@ -1,4 +1,4 @@
-# wetzlar_hist scan shift mode
+# wetzlar_hist scan mode: shift, capture and the scan_en transitions at the scan clock
 
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
@@ -13,10 +13,15 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan shift: clk clocks the configuration domain through the test clock
-# mux, and scan_en opens every root clock gate and selects scan data
+# Scan mode: test_mode high, so clk clocks the configuration domain through
+# the test clock mux (u_clk_mux.u_mux) and both domains share the scan clock.
+# scan_en is left free, so this one mode times scan shift (scan_en high: scan
+# data into SI, every root clock gate open), slow capture (scan_en low: the
+# functional paths, those between the core and configuration registers
+# included, as same-clock paths) and the scan_en net itself, a port on the
+# scan clock with the shift budget, into every scan flop's SE pin and every
+# clock gate's test-enable pin with its clock-gating check.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
