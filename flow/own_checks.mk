@@ -27,7 +27,7 @@ OWN_TAG = $(basename $(notdir $(1)))
 OWN_MAKE ?= $(MAKE) --no-print-directory
 OWN_OPENROAD_PYTHON := $(OPENROAD) -python -no_splash -no_init -threads 1 -exit
 
-.PHONY: own-models own-xcheck own-scan-chains own-scan-shift own-vt-share own-idle-power own-clock-insertion \
+.PHONY: own-models own-xcheck own-scan-chains own-scan-shift own-vt-share own-idle-power own-clock-insertion own-scan-report \
   own-checks own-checks-placed own-checks-selftest
 
 # Kit cell models from Liberty
@@ -79,8 +79,28 @@ own-clock-insertion:
 	  --kit $(KIT_TCL) --sdc $(FUNC_SDC) --wire-layer $(CTS_WIRE_LAYER) --limit-pct $(OWN_CLOCK_LIMIT_PCT) \
 	  --limit-ps $(OWN_CLOCK_LIMIT_PS) --threads $(OWN_THREADS) --out $(OWN_DIR)/clock/$(call OWN_TAG,$(OWN_CLOCK_DB))
 
+# Scan mode report at SS, TT and FF, each corner in a session of its own: the scan-enable
+# tree's insertion and spread at the SE pins, and the worst scan-enable, clock gate and
+# capture paths (flow/scan_report.tcl). It fails where it cannot read a class, not on a
+# slack, which the sign-off run judges.
+OWN_SCAN_DB ?= $(OWN_DB)
+OWN_SCAN_SPEF ?= $(OWN_SPEF)
+OWN_SCAN_SDC ?= flow/sdc/shift.sdc
+OWN_SCAN_CORNERS ?= SS TT FF
+
+own-scan-report:
+	@mkdir -p $(OWN_DIR)/scan-report/$(call OWN_TAG,$(OWN_SCAN_DB))
+	@for corner in $(OWN_SCAN_CORNERS); do \
+	  dir=$(OWN_DIR)/scan-report/$(call OWN_TAG,$(OWN_SCAN_DB)); \
+	  CORNER=$$corner IN_DB=$(OWN_SCAN_DB) SPEF_FILE=$(OWN_SCAN_SPEF) SDC_FILE=$(OWN_SCAN_SDC) THREADS=$(OWN_THREADS) \
+	    REPORT_FILE=$$dir/$$corner.rpt $(OPENROAD) -no_splash -no_init -threads $(OWN_THREADS) -exit \
+	    -log $$dir/$$corner.log flow/scan_report.tcl > /dev/null; \
+	  status=$$?; grep "^scan report:" $$dir/$$corner.log; \
+	  if [ $$status -ne 0 ]; then tail -n 5 $$dir/$$corner.log; exit 1; fi; \
+	done
+
 # Every check on the final views, going on after a failure
-OWN_STEPS := own-xcheck own-scan-chains own-scan-shift own-vt-share own-idle-power own-clock-insertion
+OWN_STEPS := own-xcheck own-scan-chains own-scan-shift own-vt-share own-idle-power own-clock-insertion own-scan-report
 
 own-checks:
 	@failed=""; \
@@ -154,4 +174,7 @@ own-checks-selftest: $(OWN_MODELS) $(OWN_PLACED_NETLIST)
 	  $(PYTHON3) scripts/idle_power.py --netlist $(OWN_PLACED_NETLIST) --db $(PLACE_DIR)/4_placed.odb \
 	  --models $(OWN_MODELS) --kit $(KIT_TCL) --sdc $(FUNC_SDC) --max-pct 5 \
 	  --threads $(OWN_THREADS) --out $(OWN_DIR)/power/$(call OWN_TAG,$(OWN_PLACED_NETLIST)))
+	$(call own_expect,scan_report_func_constraints,not scan_clk alone,\
+	  $(OWN_MAKE) own-scan-report OWN_SCAN_DB=$(PLACE_DIR)/4_placed.odb OWN_SCAN_SPEF= OWN_SCAN_SDC=$(FUNC_SDC) \
+	  OWN_SCAN_CORNERS=SS)
 	@echo "own-checks-selftest: PASS, every check failed on its bad input"

@@ -1,8 +1,9 @@
 # Scan-enable buffer tree of wetzlar_hist
 #
 # Placement's design repair buffers scan_en as it buffers any other net of high fanout:
-# on the release 1.0 layout that left chains of up to 25 buffers, 664 in all, behind the
-# port, with the scan-enable pins reached from 0.12 to 1.70 ns after the port at SS.
+# on the release 1.0 layout that left 344 buffers in chains up to 24 deep behind the port
+# (482 with the hold buffers added later), and the scan-enable pins of the scan flops were
+# reached from 0.13 to 1.76 ns after the port at SS.
 # This stage takes those buffers out and puts in a planned tree instead: a buffer at the
 # port, a root at the middle of the loads, then levels that each cut their region into
 # equal parts across its longer side, down to leaf buffers that drive the scan-enable
