@@ -6,8 +6,10 @@ Each row below is a fault shown with a failing case, the fix that the
 plan now carries, and the test or run that covers it. Rows R1 to R10 come
 from the first review, rows S1 to S3 from a second reading of the plan,
 row S4 from the same reading of the change that the idle power
-estimate of the placed trial netlist called for, and row S5 from the
-idle power of the routed block at SS.
+estimate of the placed trial netlist called for, row S5 from the
+idle power of the routed block at SS, and rows S6 and S7 from a reading
+of the scan constraints of release 1.0 against the scan use that the
+integration notes give the tester.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +162,36 @@ idle power of the routed block at SS.
      - The idle power check, judged at SS; the four-state check; every
        bench run, since the bench drives random data on the bus whenever
        ``ev_valid`` is low.
+   * - S6
+     - Neither mode times ``scan_en`` switching: ``func`` holds it at 0 and
+       ``shift`` at 1, so the ``scan_en`` net into the 9,540 scan flops'
+       SE pins and the 12 clock gates' test-enable pins, with the gates'
+       checks on those pins, is timed nowhere, and the tester gets no
+       setup or hold figure for it. On release 1.0 placement's design
+       repair had built the net as chains up to 24 buffers deep, reaching
+       the pins 130 to 1,762 ps after the port at SS.
+     - High
+     - The ``shift`` mode keeps ``test_mode`` at 1 and leaves ``scan_en``
+       free, as an input on the scan clock with the 4 ns shift budget, so
+       it times shift, slow capture and the ``scan_en`` transitions. A
+       planned tree from the port replaces the repair's chains (every SE
+       pin five buffers from the port), and the shift Liberty views carry
+       ``scan_en``'s setup and hold.
+     - Sign-off ``slack`` in ``shift`` at every corner on the release 1.1
+       run; ``make own-scan-report`` (insertion and spread at the SE
+       pins); the views' check. See the run record of the scan mode.
+   * - S7
+     - In capture (``test_mode`` high, ``scan_en`` low) the configuration
+       registers run on ``clk`` through the test clock mux, so the paths
+       between them and the core registers are same-clock paths whose
+       hold depends on the mux's insertion, and the flow's hold repair
+       read only ``func``.
+     - Medium
+     - The flow's hold repair at the clock-tree stage, at global route and
+       in the ECO also reads the scan mode's view, in a session of its own,
+       and chains the listed endpoints as far as their functional setup
+       slack allows. On release 1.0 the worst such path had +8.4 ps at FF;
+       the timer had already timed it in the 1.0 ``shift`` mode, since it
+       applies the scan flop's D-pin checks whatever SE is.
+     - Sign-off ``slack`` in ``shift`` at FF on the release 1.1 run;
+       ``make own-scan-report`` (capture classes).

@@ -43,7 +43,7 @@ reason = "cfg_rst_n is asynchronous to the block and passes a two-flop synchroni
 scheme = "synchroniser"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
-reason = "in scan shift both synchronizers stay in place, on clk through the test clock mux, and are left out of the chains"
+reason = "in the scan mode (shift and capture) both synchronizers stay in place, on clk through the test clock mux, and are left out of the chains"
 
 # Scan
 [[inserted]]
