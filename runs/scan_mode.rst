@@ -39,7 +39,8 @@ path group of the mode, ``scan_clk``; the classes within it are:
 * ``scan_en`` to a clock gate's SE pin: the integrated gate's setup and
   hold checks on its test enable against its clock, which are the
   clock-gating checks of that pin (the timer infers no other gating
-  check in this design);
+  check: its gated-clock path group holds no path in this mode on the
+  1.0 layout at FF);
 * capture between the two domains: D-pin checks on paths between the
   core registers and the 75 registers clocked through the test clock
   mux, now on one clock.
