@@ -438,13 +438,40 @@ proc find_net {name} {
   return $net
 }
 
+# A pin that loses its access point stops the router part-way. On the fourteenth run the
+# rounds after such a stop, which routed the one net again, left the router at 177
+# violations that no further iteration or round changed. So after a stop, or a round that
+# leaves the same count as the one before, every signal and clock wire is taken off and
+# the whole block is routed again from a new global route, with the routing stage's
+# settings, once.
+proc route_whole_block {} {
+  global block report_dir
+  set count 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTE_LAYER_ADJUSTMENT)
+  if {[catch {global_route -congestion_report_file $report_dir/8_eco.congestion.rpt} message]} {
+    puts "eco: error: global routing of the whole block left overflow ($message)"
+    exit 1
+  }
+  puts "eco: $count wires taken off, the whole block routed again from a new global route"
+}
+
 set report $report_dir/8_eco.drc.rpt
+set whole_block 0
+set last_violations -1
 for {set round 1} {1} {incr round} {
   utl::teeStringBegin
   set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
                        -output_drc $report -verbose 1} message]
   set output [utl::teeStringEnd]
   set reroute {}
+  set again_whole 0
   if {$failed} {
     set pin_name ""
     regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
@@ -452,25 +479,22 @@ for {set round 1} {1} {incr round} {
       puts "eco: error: detailed routing stopped: $message"
       exit 1
     }
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL" || [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] eq "NULL"} {
-      puts "eco: error: no pin $pin_name, which has no access point"
+    puts "eco: $pin_name had no access point"
+    if {$whole_block} {
+      puts "eco: error: a pin lost its access point after the whole block was routed again"
       exit 1
     }
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-    lappend reroute $net
-    puts "eco: $pin_name had no access point"
+    set again_whole 1
   } else {
     lassign [count_violations $report] violations names
     puts "eco: router violations $violations after round $round"
     if {$violations == 0} {
       break
     }
+    if {$violations == $last_violations && !$whole_block} {
+      set again_whole 1
+    }
+    set last_violations $violations
     foreach name $names {
       set net [find_net $name]
       if {$net ne "NULL" && ![$net isSpecial]} {
@@ -478,7 +502,15 @@ for {set round 1} {1} {incr round} {
       }
     }
   }
-  if {$round >= 4 || [llength $reroute] == 0} {
+  if {$round >= 4 && !$again_whole} {
+    break
+  }
+  if {$again_whole} {
+    route_whole_block
+    set whole_block 1
+    continue
+  }
+  if {[llength $reroute] == 0} {
     break
   }
   global_route -start_incremental
