@@ -247,14 +247,20 @@ export ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOL
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
 
-$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@rm -f $(LAYOUT_DIR)/8_eco_placed.odb
 	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/7_routed.odb SPEF_FILE=$(LAYOUT_DIR)/7_routed.spef SDC_FILE=$(FUNC_SDC) \
 	  $(call LAYOUT_LOGGED,8_eco,flow/eco.tcl)
 	@grep "^eco:" $(LAYOUT_DIR)/logs/8_eco.log
+	@if [ -f $(LAYOUT_DIR)/8_eco_placed.odb ]; then \
+	  LAYOUT_DIR=$(LAYOUT_DIR) ECO_PLACED_DB=$(LAYOUT_DIR)/8_eco_placed.odb SDC_FILE=$(FUNC_SDC) \
+	    $(call LAYOUT_LOGGED,8_eco_route,flow/eco_route.tcl); \
+	  grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_route.log; \
+	fi
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/8_eco.spef)
 
 LEAKAGE_SETTINGS = --setting LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) --setting LEAKAGE_SETUP_GIVE=$(LEAKAGE_SETUP_GIVE) \

@@ -58,6 +58,7 @@ puts "eco: $electrical slew and capacitance violations"
 if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0
     && $shift_misses == 0} {
   puts "eco: nothing to repair"
+  file delete -force $layout_dir/8_eco_placed.odb
   write_db $layout_dir/8_eco.odb
   write_def $layout_dir/8_eco.def
   write_verilog $layout_dir/8_eco.v
@@ -408,142 +409,8 @@ filler_placement $KIT_FILL_CELLS
 global_connect
 check_placement -verbose
 
-# Route until clean. A pin next to a new cell can lose its access point (DRT-1231) on a
-# net that was not touched, and new cells can leave shorts and spacing errors against
-# wires that stay fixed. Take those nets' wires off as well and route again.
-proc count_violations {report} {
-  set count 0
-  set nets {}
-  if {[file exists $report]} {
-    set handle [open $report]
-    foreach text [split [read $handle] "\n"] {
-      if {[string match "violation type:*" [string trim $text]]} {
-        incr count
-      }
-      foreach {all name} [regexp -all -inline {net:(\S+)} $text] {
-        dict set nets $name 1
-      }
-    }
-    close $handle
-  }
-  return [list $count [dict keys $nets]]
-}
-
-proc find_net {name} {
-  global block
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {\\ {}} $name]]
-  }
-  return $net
-}
-
-# A pin that loses its access point stops the router part-way. On the fourteenth run the
-# rounds after such a stop, which routed the one net again, left the router at 177
-# violations that no further iteration or round changed. So after a stop, or a round that
-# leaves the same count as the one before, every signal and clock wire is taken off and
-# the whole block is routed again from a new global route, with the routing stage's
-# settings, once.
-proc route_whole_block {} {
-  global block report_dir
-  set count 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-    $::env(ROUTE_LAYER_ADJUSTMENT)
-  if {[catch {global_route -congestion_report_file $report_dir/8_eco.congestion.rpt} message]} {
-    puts "eco: error: global routing of the whole block left overflow ($message)"
-    exit 1
-  }
-  puts "eco: $count wires taken off, the whole block routed again from a new global route"
-}
-
-set report $report_dir/8_eco.drc.rpt
-set whole_block 0
-set last_violations -1
-for {set round 1} {1} {incr round} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) \
-                       -output_drc $report -verbose 1} message]
-  set output [utl::teeStringEnd]
-  set reroute {}
-  set again_whole 0
-  if {$failed} {
-    set pin_name ""
-    regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin_name
-    if {$pin_name eq ""} {
-      puts "eco: error: detailed routing stopped: $message"
-      exit 1
-    }
-    puts "eco: $pin_name had no access point"
-    if {$whole_block} {
-      puts "eco: error: a pin lost its access point after the whole block was routed again"
-      exit 1
-    }
-    set again_whole 1
-  } else {
-    lassign [count_violations $report] violations names
-    puts "eco: router violations $violations after round $round"
-    if {$violations == 0} {
-      break
-    }
-    if {$violations == $last_violations && !$whole_block} {
-      set again_whole 1
-    }
-    set last_violations $violations
-    foreach name $names {
-      set net [find_net $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend reroute $net
-      }
-    }
-  }
-  if {$round >= 4 && !$again_whole} {
-    break
-  }
-  if {$again_whole} {
-    route_whole_block
-    set whole_block 1
-    continue
-  }
-  if {[llength $reroute] == 0} {
-    break
-  }
-  global_route -start_incremental
-  foreach net $reroute {
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  puts "eco: [llength $reroute] nets routed again"
-}
-if {$failed} {
-  puts "eco: error: detailed routing stopped after $round rounds: $message"
-  exit 1
-}
-step_done "detailed route"
-lassign [count_violations $report] violations names
-puts "eco: router violations $violations"
-
+# Routing runs in a session of its own (flow/eco_route.tcl), from this placed and
+# filled database
 global_connect
-write_db $layout_dir/8_eco.odb
-write_def $layout_dir/8_eco.def
-write_verilog $layout_dir/8_eco.v
-
-# Extract again and report
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [lindex $KIT_RCX_RULES 0]
-write_spef $layout_dir/8_eco.spef
-read_spef -corner ss $layout_dir/8_eco.spef
-read_spef -corner ff $layout_dir/8_eco.spef
-slack_summary "after the ECO, extracted"
-step_done "extraction"
-if {$violations} {
-  puts "eco: error: $violations violations are left after detailed routing; see $report_dir/8_eco.drc.rpt"
-  exit 1
-}
+write_db $layout_dir/8_eco_placed.odb
+puts "eco: wrote $layout_dir/8_eco_placed.odb for routing"
