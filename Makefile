@@ -283,14 +283,14 @@ $(LAYOUT_DIR)/9_leakage.odb: $(STAMP_DIR)/leakage
 # Layout stream and the final database
 gds: $(FINAL_DIR)/wetzlar_hist.gds
 
-$(STAMP_DIR)/gds: $(LAYOUT_DIR)/9_leakage.odb flow/stream_gds.py $(KIT_TCL) FORCE
+$(STAMP_DIR)/gds: $(LAYOUT_DIR)/9_leakage.odb flow/stream_gds.py flow/final_names.tcl $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^)
 
 $(FINAL_DIR)/wetzlar_hist.gds: $(STAMP_DIR)/gds
 	@mkdir -p $(FINAL_DIR)
-	cp $(LAYOUT_DIR)/9_leakage.odb $(FINAL_DIR)/wetzlar_hist.odb
-	cp $(LAYOUT_DIR)/9_leakage.v $(FINAL_DIR)/wetzlar_hist.v
-	cp $(LAYOUT_DIR)/9_leakage.spef $(FINAL_DIR)/wetzlar_hist.spef
+	IN_DB=$(LAYOUT_DIR)/9_leakage.odb OUT_DB=$(FINAL_DIR)/wetzlar_hist.odb OUT_NETLIST=$(FINAL_DIR)/wetzlar_hist.v \
+	  OUT_SPEF=$(FINAL_DIR)/wetzlar_hist.spef $(call LAYOUT_LOGGED,10_final,flow/final_names.tcl)
+	@grep "^final:" $(LAYOUT_DIR)/logs/10_final.log
 	$(PYTHON_EXE) flow/stream_gds.py --kit $(KIT_TCL) --def $(LAYOUT_DIR)/9_leakage.def --top $(DESIGN_TOP) --out $@ \
 	  2>&1 | tee $(LAYOUT_DIR)/logs/10_gds.log; test $${PIPESTATUS[0]} -eq 0
 
