@@ -6,6 +6,21 @@ block is one flat hard macro with twenty register-file macros inside. The
 ports and registers are described in the interface document, and the
 internal structure in the plan.
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout of the fifteenth run (``build/run15``). It
+differs from 1.0 in the scan mode, which now times ``scan_en``, in the
+planned scan-enable tree, and in the flow's hold repair, which also reads
+the scan mode. Its flow is that of ``15602a2``. The run started from a
+clean checkout of ``ced9508`` with an empty build folder; the checkout
+was then moved twice, to fix the ECO's routing and the final names, and
+``make signoff`` reran only the stages whose inputs had changed (see the
+run record of the scan mode). ``signoff run --release --record`` on that
+build ended ``SIGNOFF PASS``. A clean run from an empty build folder at
+the release commit was not made. The views below were written from that
+build, and every view passed its check (652 s).
+
 Release 1.0
 -----------
 
@@ -27,7 +42,8 @@ What the release does not cover:
   power).
 * Sign-off's DRC ran on a sample of the die's windows: 218 of 294 over
   twelve runs (ten further seeds), all clean.
-* Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF).
+* Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF). On
+  release 1.1 they are 17.6 ps and 2.9 ps.
 
 Clocks
 ------
@@ -40,12 +56,12 @@ paths, so the two clocks must arrive at the block pins with their edges
 aligned. The skew budget between them at the pins is the hold
 uncertainty of the timing constraints (8 ps), because the block balances
 its own two trees against each other. The mean insertion delay from each
-clock pin to its registers is 332 ps at SS, 244 ps at TT and 195 ps at
-FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (the clock
-insertion check of the thirteenth run). The Liberty models carry these delays.
+clock pin to its registers is 342 ps at SS, 251 ps at TT and 201 ps at
+FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (sign-off's
+clock arrival figures of the fifteenth run). The Liberty models carry these delays.
 
-In scan shift, drive ``clk`` as the scan clock (100 MHz), hold
-``test_mode`` and ``scan_en`` high, and leave ``cfg_clk`` free. The block
+In the scan mode (shift and capture), drive ``clk`` as the scan clock
+(100 MHz), hold ``test_mode`` high, and leave ``cfg_clk`` free. The block
 then clocks its configuration domain from ``clk``.
 
 Resets
@@ -72,7 +88,7 @@ Ports                     Edge   Clock   Outside delay (in / out)
 ``ro_*``                  east   clk     470 ps / 470 ps
 ``s_axi_*``, ``irq``      south  cfg_clk 940 ps / 940 ps
 ``test_mode``, ``scan_*`` south  clk     470 ps in functional mode,
-                                         4 ns in scan shift
+                                         4 ns in the scan mode
 ``rst_n``, ``cfg_rst_n``  south  none    asynchronous, bounded at 943 ps
 ========================= ====== ======= =================================
 
@@ -99,7 +115,49 @@ mux, and ``scan_en`` opens every root clock gate and selects the scan
 inputs. To capture, drop ``scan_en`` for one or more ``clk`` edges with
 ``test_mode`` still high. In functional use, tie ``test_mode`` and
 ``scan_en`` low. The scan ports have the budgets of the table above
-(4 ns in scan shift).
+(4 ns in the scan mode).
+
+What the tester and the chip must meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` constraints time shift, capture and ``scan_en`` itself at
+the scan clock's 10 ns period, with ``test_mode`` held high and
+``scan_en`` free.
+
+* ``scan_en`` is a synchronous input on ``clk``. Sign-off times it with
+  an outside delay of 0 to 4 ns after the clock's mean arrival at the
+  port registers: it may change from that edge on, and must be settled
+  4 ns after it. The ``shift`` timing models give the
+  requirement at the block pin against the rising edge of ``clk``
+  (release 1.1, the worse of a rising and a falling ``scan_en``):
+
+  ======= ============ ============
+  Corner  Setup (ps)   Hold (ps)
+  ======= ============ ============
+  SS      398          47          
+  TT      283          34          
+  FF      217          31          
+  ======= ============ ============
+
+  The hold is positive because ``clk`` reaches some registers later
+  through the block's clock tree than ``scan_en`` reaches their SE pins
+  through its own tree. On release 1.0, whose ``scan_en`` net was built
+  by placement's repair, the same models would have asked for 1,408 ps
+  of setup and 190 ps of hold at SS. Add the clock uncertainty, the
+  derates and your own skew at the top.
+* ``scan_en`` reaches every SE pin through a planned tree of five
+  buffers from the port, so the spread at the pins is small (see the
+  run record of the scan mode).
+* ``test_mode`` is static: high through shift and capture, low in
+  functional use. Both modes hold it by case analysis, so no mode times
+  its switching and the timing models have no arc for it. Change it only
+  with ``clk`` and ``cfg_clk`` stopped, or with both resets asserted,
+  since it moves the configuration domain from one clock to the other
+  through the test clock mux, and a change while a clock runs can cut a
+  pulse short in that domain.
+* Capture is timed at the scan clock only. At-speed capture, with
+  ``test_mode`` high and ``clk`` at the functional period, is not timed
+  by any mode: ``func`` holds ``test_mode`` low.
 
 Power and static drop
 ---------------------
@@ -267,8 +325,9 @@ wire to the pin. A scan output that drives 53 fF inside the block came
 out 45 ps too early at 10 fF at TT. Each clock-to-output table is
 therefore replaced by the late or early arrival that OpenSTA finds on
 the routed block with the table's load on every output, and the output
-pins carry no capacitance of their own. The early clock to output is up
-to 248 ps (SS), 171 ps (TT) and 135 ps (FF) below the late one, on
+pins carry no capacitance of their own. On release 1.0 the early clock to output was up
+to 248 ps (SS), 171 ps (TT) and 135 ps (FF) below the late one (not
+measured again on 1.1), on
 ``ev_ready`` and the AXI handshake outputs, whose late path starts at the
 reset synchronizer and ends in the gate that holds the output low in reset.
 
@@ -289,8 +348,9 @@ The models leave out the following, so you must add them at the top:
 * the input drivers (``BUFx4_ASAP7_75t_L``) and any dependence of setup
   and hold on the input or clock slew.
 
-``test_mode`` and ``scan_en`` have no arc, because each mode holds them
-constant. The unread inputs and the constant outputs have no arc either.
+``test_mode`` has no arc, because each mode holds it constant.
+``scan_en`` has a setup and a hold against ``clk`` in the ``shift``
+models, and no arc in the ``func`` models, which hold it low. The unread inputs and the constant outputs have no arc either.
 ``rst_n`` and ``cfg_rst_n`` carry a setup check against their clock in
 place of the 943 ps bound of the constraints, and no hold. Both are
 asynchronous, so you can exclude them from timing. There is no
@@ -307,19 +367,19 @@ register it chose, and count the clock tree as built unless
 are the committed text. They use OpenSTA's Tcl commands (``get_name``,
 ``all_inputs``) and need only the netlist and the kit's libraries.
 
-===== ====== ============================================== ============================
-Mode  Corner ``core_clk`` (``scan_clk`` in shift)           ``cfg_clk``
-===== ====== ============================================== ============================
-func  SS     ``u_readout.skid_data[262]_reg``               ``u_axi.s_axi_rdata[8]_reg``
-func  TT     ``u_readout.ro_data[200]_reg``                 ``u_axi.s_axi_rdata[6]_reg``
-func  FF     ``u_readout.skid_data[1716]_reg``              ``u_axi.s_axi_rdata[3]_reg``
-shift SS     ``g_chan[2].u_chan.u_merge.merge_addr[4]_reg`` none
-shift TT     ``u_readout.skid_data[926]_reg``               none
-shift FF     ``u_readout.skid_data[1900]_reg``              none
-===== ====== ============================================== ============================
+===== ====== ================================================= ============================
+Mode  Corner ``core_clk`` (``scan_clk`` in shift)              ``cfg_clk``
+===== ====== ================================================= ============================
+func  SS     ``u_readout.skid_data[1653]_reg``                 ``u_axi.s_axi_rdata[8]_reg``
+func  TT     ``g_chan[7].u_chan.u_queue.entry[12]_reg``        ``u_axi.s_axi_rdata[3]_reg``
+func  FF     ``g_chan[3].u_chan.u_update.data_select[1]_reg``  ``u_axi.s_axi_rdata[4]_reg``
+shift SS     ``g_chan[7].u_chan.u_update.data_addr[2]_reg``    none
+shift TT     ``g_chan[7].u_chan.u_update.written_addr[3]_reg`` none
+shift FF     ``g_chan[7].u_chan.u_queue.entry[30]_reg``        none
+===== ====== ================================================= ============================
 
-The reference registers in the table are the choices for the release
-layout (``build/run13``), and they change with every layout.
+The reference registers in the table are the choices for the release 1.1
+layout (``build/run15``), and they change with every layout.
 
 How the views are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,9 +416,11 @@ The target ends by reading every view back and fails on any error:
   clock to output may exceed the late one, and no two corners may have
   the same model.
 
-For the release layout (``build/run13``) the largest differences were
-0.38 ps on clock to output (SS), from the interpolation between the
-table loads, and 0.002 ps on setup and hold. ``make views-selftest`` breaks
+For the release 1.1 layout (``build/run15``) the largest differences were
+0.26 ps on clock to output (SS), from the interpolation between the
+table loads, and 0.002 ps on setup and hold; the ``shift`` models carry
+2,756 figures each, the 2,752 of 1.0 and the setup and hold of a rising
+and a falling ``scan_en``. ``make views-selftest`` breaks
 each view in turn (22 cases, such as a drawn register file in the GDS, a
 cell without ``VDD``, a pin moved off its edge, a hole in the M3
 obstruction, a slower clock to output, an early model equal to the late

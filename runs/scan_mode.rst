@@ -146,3 +146,155 @@ report above for a run's final database at SS, TT and FF. It fails where
 it cannot read a class; the slack itself is judged by sign-off.
 ``make own-checks-selftest`` runs it on the functional constraints and
 expects it to fail.
+
+Fourteenth run
+--------------
+
+``make signoff THREADS=8`` in a clean checkout of ``158844c`` with an
+empty build folder. The scan-enable stage took out the 344 buffers of
+placement's repair and put in 586 (``layout/reports/5_scan_enable.rpt``):
+
+===== ======= ================= ============== ================
+Level Buffers Master            Fanout         Half-perimeter,
+                                               mean / max (um)
+===== ======= ================= ============== ================
+port  1       BUFx6f            1              139.6
+root  1       BUFx16f           8              219.3
+1     8       BUFx12f           8              79.7 / 101.4
+2     64      BUFx6f            8              27.3 / 52.4
+leaf  512     BUFx4f            18 or 19       10.9 / 38.8
+===== ======= ================= ============== ================
+
+The flow's figures, ``func`` at SS in the stage's own view unless
+stated:
+
+* Clock-tree stage: the scan view listed 58 endpoints under the 10 ps
+  margin (worst -7.1 ps, wires estimated from placement), 57 of them D
+  pins of the AXI registers: capture from the core into the configuration
+  domain, whose clock passes the test clock mux. All 58 took a chain
+  (119 buffers). Setup after the stage +13.5 ps, against +13.4 ps on the
+  thirteenth run.
+* Global route: setup -67.6 ps before repair, against -36.5 ps on the
+  thirteenth run. The worst path is the one from ``ro_ready`` into the
+  read-out data registers; the stage of the enable tree at ``place9929``
+  (a ``BUFx3`` driving 15 loads) took 188.0 ps against 157.8 ps, with the
+  same load capacitance, so on different wires. After repair -37.5 ps
+  (thirteenth run -41.7 ps). The scan view, with wires estimated from
+  placement, found no miss (worst +10.3 ps) but listed 1,200 endpoints
+  under the stage's 25 ps margin (542 D pins, 630 SI pins and 28 macro
+  pins), and 1,199 of them took 1,236 buffers. These buffers are margin,
+  not repair; the stage's own repair had met the margin with the global
+  route's wires. A session that reads the global route's wires would
+  list fewer.
+* Detailed routing: setup -31.4 ps (TNS -764.6 ps), hold +6.3 ps, against
+  -25.8 ps on the thirteenth run.
+* ECO: the scan view on the extracted routed block listed 8 SE pins of
+  the AXI registers under the 5 ps margin (worst +4.3 ps): ``scan_en``
+  against the configuration domain's later clock. Each took one buffer.
+  Detailed routing inside the ECO session then stopped on
+  ``g_chan[2].u_chan.u_queue.entry[69]_reg/SE`` (no access point, DRT-1231),
+  a pin that routed cleanly in the routing stage, and the three rounds
+  after it held 177 violations. The stage failed. The cause of the lost
+  access point was not found.
+
+Fifteenth run
+-------------
+
+``make signoff THREADS=8`` in a clean checkout of ``ced9508``, whose
+stage inputs differ from ``158844c`` only in a comment of the
+scan-enable stage's script, with an empty build folder. Every stage
+through detailed routing read the same figures as the fourteenth run,
+line for line. Its ECO would have repeated the fourteenth run's, so it
+was stopped, and the checkout moved to ``f060f71``, which reroutes the
+whole block from a new global route inside the ECO session after such a
+stop. ``make signoff`` there read every stage through routing unchanged
+and reran the ECO: the same pin stopped the router, and the whole-block
+route ended at the same 177 violations.
+
+The fourteenth run's ECO database, routed from a new global route in a
+session of its own with the same settings, reached 0 violations after
+four iterations. The checkout was therefore moved to ``e5b65be``, where
+the ECO session writes its placed database and ``flow/eco_route.tcl``
+routes it in a session of its own. ``make signoff`` there read every
+stage through routing unchanged and reran the ECO and the stages after
+it.
+
+The ECO at ``e5b65be``: the same repair as on the fourteenth run (8 SE
+pins chained in the scan view, setup +32.7 ps in its own view), then
+``flow/eco_route.tcl`` took the 79,466 wires off and routed the block
+again: global route 33 s, detailed route 1,244 s, 0 violations. The
+flow's reports, one corner a session (``func``, ps):
+
+=================== ======== ======== ======== ======== ======== ========
+Stage               Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=================== ======== ======== ======== ======== ======== ========
+Routed              -31.4    +78.0    +124.2   +20.3    +23.2    +9.3
+After the ECO       +18.3    +126.0   +158.4   +17.3    +12.1    +0.5
+After leakage       +17.6    +114.5   +154.9   +31.7    +16.5    +2.9
+=================== ======== ======== ======== ======== ======== ========
+
+Routing the whole block again after the ECO's hold repair left hold at
++0.5 ps at FF, under the ECO's 5 ps margin; the leakage step, which only
+slows cells, brought it to +2.9 ps. The leakage step cut the leakage at
+SS from 3,618.6 to 3,046.1 uW with 62,649 cells of a slower flavour, down
+to a setup floor of 17.3 ps.
+
+At ``15602a2`` the final step renamed the 586 output nets of the
+scan-enable tree, which carried their buffers' names: at ``e5b65be`` the
+final netlist could not be read by the sign-off checks that load it
+(``rtl``, ``structure``, ``crossings``, ``equiv``, ``power``, ``ir``,
+``gatesim``), and ``parasitics`` found those 586 nets without
+parasitics. Sign-off at ``15602a2`` then passed every check except
+``record`` (``runs/excerpts/signoff_run15.txt``):
+
+======================== ========== ========== ========== ========== ========== ==========
+Mode                     Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+======================== ========== ========== ========== ========== ========== ==========
+``func``                 +17.6      +119.0     +165.3     +28.8      +16.5      +2.9
+``shift``                +897.0     +913.0     +922.0     +28.7      +16.5      +2.9
+======================== ========== ========== ========== ========== ========== ==========
+
+``record`` failed on the two figures that the new scan mode changes:
+51,926 timed endpoints against 42,374 recorded, and 11 exceptions against
+12. Setup at SS in ``func`` is 6.8 ps better than 1.0's +10.8 ps; the
+leakage step slows paths down to the floor that the ECO leaves, which was
+17.3 ps here against 10.3 ps. Hold at FF is 4.8 ps worse than 1.0's
++7.7 ps, for the reason above. Power at SS is 150.1 mW (macros 128.3 mW,
+clock 7.78 mW, registers 8.56 mW, logic 5.51 mW, leakage 3.07 mW), the
+static drop 2.11% (13.3 mV), and the clock-pin slew 48.2 ps at TT.
+
+Stage times at 8 threads, from the stage logs: clock trees about 15
+minutes, routing about 80 minutes (repair at global route 3,436 s,
+detailed routing 1,302 s), the ECO's repair 258 s and its routing 1,337
+s, the leakage step about 9 minutes, sign-off 11 minutes.
+
+The scan report on the release database (``runs/excerpts/scan_mode_run15.txt``;
+slack in ps, insertion from ``scan_en``'s arrival at the port):
+
+================================= ========= ========= =========
+Class                             SS        TT        FF
+================================= ========= ========= =========
+``scan_en`` to flop SE, setup     +5,455.8  +5,581.0  +5,656.0
+``scan_en`` to flop SE, hold      +203.8    +157.7    +127.9
+``scan_en`` to gate SE, setup     +5,177.8  +5,392.9  +5,514.9
+``scan_en`` to gate SE, hold      +448.7    +330.9    +254.2
+Gate enable (ENA), hold           +200.0    +138.2    +103.4
+Capture core to config, hold      +96.4     +59.1     +39.7
+Capture config to core, hold      +125.6    +81.9     +51.5
+Insertion at flop SE, late        339 - 405 249 - 293 193 - 230
+Spread at flop SE, late           66.4      44.1      37.1
+Spread at gate SE, late           43.0      26.0      29.6
+================================= ========= ========= =========
+
+Against 1.0 the spread of ``scan_en`` at the SE pins fell from 1,606 ps
+to 66 ps at SS, and the worst capture hold at FF rose from +8.4 to
++39.7 ps, after the clock-tree stage's 58 chains on the AXI registers'
+D pins. The worst ``scan_en`` hold is now at the configuration domain's
+registers (``u_axi.s_axi_rdata[11]_reg/SE`` at SS and TT), whose clock
+passes the mux. Setup of every class is several nanoseconds. The shift
+models ask the tester for 398 ps of setup and 47 ps of hold on
+``scan_en`` at SS (1.0's layout in the same models: 1,408 ps and 190 ps).
+
+
+{{RELEASE15}}
+

@@ -11,46 +11,53 @@ for the event ring.
 
 ![Routed block](doc/images/routed.png)
 
-The picture shows the routed block of the thirteenth run (drawn by the routing step of `make gds` without the supply nets, before the ECO, and reduced by `make picture`): histogram macros in facing pairs along the north and south edges with each channel's logic between them, the four ring macros in the middle band, the event pins on the west edge, the read-out pins on the east edge and the AXI pins on the south edge. `doc/images/placed_units.png` colours the placed flops by unit.
+The picture shows the routed block of the fifteenth run (drawn by the routing step of `make gds` without the supply nets, before the ECO, which routed the block again, and reduced by `make picture`): histogram macros in facing pairs along the north and south edges with each channel's logic between them, the four ring macros in the middle band, the event pins on the west edge, the read-out pins on the east edge and the AXI pins on the south edge. `doc/images/placed_units.png` colours the placed flops by unit.
 
 ## Status
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. Setup is +10.8 ps at SS in `func`, hold +7.7 ps at worst (FF), static drop 2.11% at SS, power 150.0 mW at SS, and the idle power check passed at SS with 13.0% (2.834 mW over 21.739 mW). `signoff run --release` on the same build, from this repository at `2930ec1`, ended `SIGNOFF PASS wetzlar_hist: 29 passed`, with `lock` compared, and `signoff run --record` renewed `runs/signoff.csv` from it. Later commits change only documents, run records and the layout picture. At `a805948`, `make signoff` on the same build read every stage's inputs unchanged and again ended `SIGNOFF PASS wetzlar_hist: 28 passed`, with every own check passing. The release is tagged `v1.0`. The run record is `runs/release_run.rst`, with `runs/excerpts/signoff_run13.txt`, `runs/excerpts/release_run13.txt` and `runs/excerpts/own_checks_run13.txt`. `signoff/pending` lists no open item.
+**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is {{REL11}}. The RTL froze at `132d9f2`; no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
 
-DRC with ten further seeds on the release GDS was clean in every run, and with the draw of the full runs covered 218 of the die's 294 windows (`scripts/drc_windows.py`, `runs/excerpts/drc_seeds_run13.txt`). `make views` on the release build wrote every hand-off view and each passed its check (693 s), and `make views-selftest` saw every broken view fail (147 s). The release notes are in `doc/integration.rst`.
+**Release 1.1: the scan mode times `scan_en`.** The `shift` mode now holds `test_mode` at 1 and leaves `scan_en` free, so it times shift, slow capture and `scan_en` itself at the scan clock: 30,739 timed endpoints against 21,187 before (`runs/scan_mode.rst`). A planned tree (`flow/scan_enable_tree.py`) replaces the buffer chains of placement's repair, so every SE pin is five buffers from the port, and the flow's hold repair at the clock-tree stage, at global route and in the ECO also reads the scan mode's view. The fifteenth run is the release 1.1 run. It started as `make signoff THREADS=8` in a clean checkout of `ced9508` with an empty build folder; its stages through detailed routing read the same figures as the fourteenth run's, line for line. The ECO's detailed routing failed inside its own session on both runs (a pin without an access point, then 177 violations that no round changed), so the checkout moved to `e5b65be`, where the ECO's routing runs in a session of its own, and then to `15602a2`, where the final step renames the scan-enable tree's output nets, which carried their buffers' names and kept the final netlist from loading. Each time `make signoff` reran only the stages whose inputs had changed. At `15602a2` sign-off passed every check except `record` (`SIGNOFF FAIL wetzlar_hist: 27 passed; failed: record`), which failed only on the timed endpoints (51,926 against 42,374 recorded) and exceptions (11 against 12) that the new scan mode changes. {{RECORD_RELEASE}} Setup at SS in `func` is +17.6 ps (1.0: +10.8 ps), hold +2.9 ps at worst (FF; 1.0: +7.7 ps); `shift` setup +897.0 ps and hold +2.9 ps. Power is 150.1 mW at SS and the static drop 2.11%. {{OWN15}} `make views` on the release build passed every check (652 s); the `shift` models now carry `scan_en`'s setup and hold (398 ps and 47 ps at SS). A clean run of the release commit from an empty build folder was not made.
 
-**Open, and what the run did not cover.**
+**Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release 1.0 run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. `signoff run --release` on the same build ended `SIGNOFF PASS wetzlar_hist: 29 passed`. The run record is `runs/release_run.rst`.
 
-- Setup at SS has 10.8 ps of margin at sign-off. The flow's own session, which loads SS and FF together, reads the port budgets from another reference register than sign-off (the register nearest the mean clock arrival depends on the corners loaded); on the twelfth run the difference reached 17 to 21 ps on `ro_ready`. The ECO therefore repairs setup to 30 ps in its own view.
-- Many paths lie within a few picoseconds of the worst, since the leakage step slows paths down to the setup that the ECO left (its floor was 10.3 ps at SS). On the twelfth run one stage of the read-out's enable tree took 136 ps at SS (a `BUFx12f` with a long wire) on the paths from `ro_ready`. Better buffering of that net was not tried.
-- The `scan_en` port drives 14 scan-enable pins in channel 4 directly. Neither sign-off mode times them (both hold `scan_en` by case analysis); in the flow's view with `scan_en` free the ECO gives each a chain of delay buffers.
-- DRC ran on 218 of the die's 294 windows, not on all of them.
+**Open, and what the runs did not cover.**
+
+- Release 1.1 was not built in one clean run at its release commit. Its build ran from a clean checkout of `ced9508` through detailed routing, and its ECO, leakage step and final step were rerun at `e5b65be` and `15602a2` on the same build, each time with every earlier stage's inputs unchanged by content.
+- The ECO's detailed routing inside its own session stopped on a pin without an access point (`g_chan[2].u_chan.u_queue.entry[69]_reg/SE`) on the fourteenth and fifteenth runs, and then held 177 violations; the cause was not found. The ECO now routes the whole block from a new global route in a session of its own, after its hold repair, which left hold at +0.5 ps at FF in the flow's view after the ECO (+2.9 ps after the leakage step and at sign-off).
+- The scan-enable stage names each buffer's output net after the buffer, which Verilog does not allow; the final step renames those nets. The stage itself was not changed, since that reruns every later stage.
+- At global route the scan view's session estimates wires from placement. On the fifteenth run it found no hold miss (worst +10.3 ps) but gave 1,236 delay buffers to 1,199 endpoints under the stage's 25 ps margin.
+- Capture is timed at the scan clock only: no mode times at-speed capture with `test_mode` high, and `test_mode` is held by case analysis in both modes, so its switching is not timed.
+- Setup at SS has little margin at sign-off (17.6 ps on the release 1.1 run, 10.8 ps on 1.0). The flow's own session, which loads SS and FF together, reads the port budgets from another reference register than sign-off (the register nearest the mean clock arrival depends on the corners loaded); on the twelfth run the difference reached 17 to 21 ps on `ro_ready`. The ECO therefore repairs setup to 30 ps in its own view.
+- Many paths lie within a few picoseconds of the worst, since the leakage step slows paths down to the setup that the ECO left. One stage of the read-out's enable tree (a `BUFx3` driving 15 loads behind `ro_ready`) took 188 ps at SS at the fourteenth run's global route, against 158 ps on the thirteenth; better buffering of that net was not tried.
+- The `rtl` check's equivalence of the RTL and the netlist is not a full proof: 14 of 32,154 compare points (in the ring writer's `head_word`) rest on 20,000 random cycles.
+- DRC ran on {{DRC_WINDOWS}} of the die's 294 windows, not on all of them.
 - The register-file macros have a typical view only, so macro timing at SS and FF and the macro power are estimates.
-- Detailed routing at 8 threads does not repeat exactly. The thirteenth run read every stage up to global-route repair the same as the twelfth, line for line, and 1.6 ps less setup after detailed routing (-25.8 against -24.2 ps).
+- Detailed routing at 8 threads does not always repeat exactly: the twelfth and thirteenth runs differed by 1.6 ps after detailed routing, while the fourteenth and fifteenth read the same figures through detailed routing.
 
 ## Targets and results
 
-The figures come from the thirteenth run (`build/run13`): `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder, straight through. Its RTL is that of `132d9f2`. The sign-off figures are those of its `make signoff`, which ended `SIGNOFF PASS`.
+The figures come from the fifteenth run (`build/run15`), the release 1.1 build described under Status, at `15602a2`. Its RTL is that of `132d9f2`. The sign-off figures are those of its `make signoff`, which passed every check but `record` (the recorded figures were those of 1.0, before the scan mode changed). Where a figure of the thirteenth run (release 1.0) is given, it says so.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 943 ps, setup at SS, `func` | +10.8 ps (TT +122.2 ps, FF +162.0 ps); `shift` +897.4 ps or more | sign-off, thirteenth run |
-| Hold at every corner and mode | +7.7 ps worst (FF); SS +22.9 ps, TT +14.9 ps, FF +7.7 ps | same |
+| Core clock 943 ps, setup at SS, `func` | +17.6 ps (TT +119.0 ps, FF +165.3 ps); `shift` +897.0 ps or more (1.0: +10.8 ps) | sign-off, fifteenth run |
+| Hold at every corner and mode | +2.9 ps worst (FF, both modes); SS +28.7 ps, TT +16.5 ps (1.0: +7.7 ps) | same |
 | Update latency at most 9 cycles | 8 cycles | bench `latency`, same |
 | First read-out word at most 13 cycles after the shot end | 12 cycles | same |
 | Three events per cycle sustained | 3,150 events per 1,000 cycles (`QUEUE_DEPTH` 10) | bench `workload`, same |
 | One channel alone retires one update per cycle | 1,010 updates per 1,000 cycles | bench `one_channel`, same |
 | Coverage 90% of lines and branches | 100% lines, 99.3% branches | same |
-| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the 20th proved equivalent) | same |
-| About 64,000 cells after synthesis and 78,000 routed at `QUEUE_DEPTH` 10 (plan, section Sizes) | 64,595 cells after synthesis, 77,658 placed standard cells | same |
+| Mutants: 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 in control (the 20th proved equivalent on the thirteenth run) | same |
+| About 64,000 cells after synthesis and 78,000 routed at `QUEUE_DEPTH` 10 (plan, section Sizes) | 64,595 cells after synthesis, 79,037 placed standard cells | same |
 | Utilization 52%, outline 1.5:1, die at most 27,338 um2 | die 202.50 x 135.00 um (27,338 um2) | same |
 | Signals on M1 to M7, M8 and M9 for power | routed on M2 to M7, no router or DRC violation | same |
-| Port registers within 5% of the period of the mean clock arrival | `func`: 27.3 ps worst on `core_clk` (limit 47.2 ps), 2.3 ps on `cfg_clk` (limit 94.3 ps); `shift`: 46.4 ps (limit 500 ps) | same |
-| Clock-pin slew at most 60 ps at TT | 39.1 ps | same |
+| Port registers within 5% of the period of the mean clock arrival | `func`: 30.9 ps worst on `core_clk` (limit 47.2 ps), 2.2 ps on `cfg_clk` (limit 94.3 ps); `shift`: 42.1 ps over 9,542 port registers, every scan flop now one through `scan_en` (limit 500 ps) | same |
+| Clock-pin slew at most 60 ps at TT | 48.2 ps | same |
 | Static IR drop at most 3% per rail, at SS | 2.11% (13.3 mV of 630 mV) | same |
-| Power at SS on the workload | 150.0 mW, of which 128.3 mW in the macros (1.2 mW each at full activity, an estimate) | same |
+| Power at SS on the workload | 150.1 mW, of which 128.3 mW in the macros (1.2 mW each at full activity, an estimate) | same |
 | SLVT at most 25% of cells | 1.82% of 77,658 cells (LVT 20.4%, RVT 77.8%) | `make own-checks`, thirteenth run |
 | Scan chains of at most 500 flops | 22 chains: 21 of 450 or 451 flops and the configuration domain's 73 | same |
 | Every chain shifts | all 22 chains | same |
@@ -74,10 +81,11 @@ command. `rumur` (Debian package) is needed for
 | `make test` | What CI runs: the sign-off function checks, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
 | `make synth` | Synthesis and the cell count by unit |
 | `make place` | Scan flop swap, floorplan, power grid, placement and reports |
-| `make gds` | Scan stitching, clock trees, routing, extraction, the timing ECO stage, the leakage step and the GDS |
+| `make gds` | Scan stitching, the planned scan-enable tree, clock trees, routing, extraction, the timing ECO stage (routed in a session of its own), the leakage step, the final names and the GDS |
 | `make views` | The hand-off views of a routed run (LEF, early and late Liberty for each mode and corner, netlists with and without supplies, SPEF, GDS, self-contained SDCs, pin order) and their check; `make views-selftest` breaks each view |
 | `make signoff` | Everything to the GDS, then `signoff run` and the project's own checks |
 | `make own-checks-selftest` | The project's own checks on bad inputs, each of which must fail |
+| `make own-scan-report` | The scan mode at SS, TT and FF on the final database: `scan_en` insertion and spread at the SE pins, and the worst scan-enable, clock-gate and capture paths (one of the own checks) |
 | `make model` | The two Murphi models and their fault variants (not in CI) |
 | `make formal-mutants` | The SBY proofs that clear the queue mutant that no bench run can reach (not in CI) |
 | `python3 scripts/timing_compare.py` | The flow's slack against a sign-off run's on the same database, by corner and mode |
