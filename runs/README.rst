@@ -41,6 +41,12 @@ Twelfth run, sign-off           bb2ae4e   sign-off    +11.0    0          +7.7  
                                 127fb0e
 Thirteenth run, sign-off        2930ec1   sign-off    +10.8    0          +7.7   0         0     \-
 (release 1.0)
+Fourteenth run, routed          158844c   routing     -31.4    -764.6     +9.3   0         0     \-
+(ECO failed)
+Fifteenth run, sign-off         ced9508,  sign-off    +17.6    0          +2.9   0         0     \-
+(release 1.1)                   e5b65be
+                                and
+                                15602a2
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -60,6 +66,9 @@ records:
 * ``release_run.rst``: the closure at the limits taken at SS (idle power,
   leakage step, ECO margins), the sixth to twelfth runs, and the
   thirteenth run, which is release 1.0.
+* ``scan_mode.rst``: the scan mode with ``scan_en`` free, the 1.0 layout
+  read in it, the scan-enable tree, and the fourteenth and fifteenth
+  runs, the second of which is release 1.1.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one
