@@ -16,8 +16,9 @@ the scan mode. Its flow is that of ``15602a2``. The run started from a
 clean checkout of ``ced9508`` with an empty build folder; the checkout
 was then moved twice, to fix the ECO's routing and the final names, and
 ``make signoff`` reran only the stages whose inputs had changed (see the
-run record of the scan mode). ``signoff run --release --record`` on that
-build ended ``SIGNOFF PASS``. A clean run from an empty build folder at
+run record of the scan mode). ``signoff run --record`` and then
+``signoff run --release`` on that build ended ``SIGNOFF PASS``, the
+second with 29 checks passed. A clean run from an empty build folder at
 the release commit was not made. The views below were written from that
 build, and every view passed its check (652 s).
 

@@ -296,5 +296,29 @@ models ask the tester for 398 ps of setup and 47 ps of hold on
 ``scan_en`` at SS (1.0's layout in the same models: 1,408 ps and 190 ps).
 
 
-{{RELEASE15}}
+``signoff run --record`` on the same build, from this repository, renewed
+``runs/signoff.csv`` and ended ``SIGNOFF PASS wetzlar_hist: 28 passed``,
+with the lock compared (``runs/excerpts/record_run15.txt``). ``signoff
+run --release`` then ended ``SIGNOFF PASS wetzlar_hist: 29 passed``
+(``runs/excerpts/release_run15.txt``). Every own check passed
+(``runs/excerpts/own_checks_run15.txt``): SLVT 1.76% of 79,037 cells,
+idle power 13.0% at SS, 22 chains that shift, ``core_clk`` less
+``cfg_clk`` insertion +5.1, +1.7 and +3.7 ps. ``make views THREADS=3``
+wrote every view and its check passed in 652 s, and ``make
+views-selftest`` saw every broken view fail in 122 s
+(``runs/excerpts/views_run15.txt``). A CI-equivalent ``make test
+THREADS=4`` in a fresh clone of ``ee43f6b`` with an empty HOME passed 7
+of 7.
+
+Four further DRC draws (``--seed 1`` to ``4``, each with its own
+``--out``) on the release GDS were all clean. With the draw of the full
+runs, ``scripts/drc_windows.py`` counts 178 of the 294 windows (60.5%)
+checked (``runs/excerpts/drc_seeds_run15.txt``); the other 116 were not
+checked.
+
+The build was not made in one clean run at its release commit: the
+stages through detailed routing come from the clean checkout of
+``ced9508``, and the ECO, the leakage step and the final step from
+``e5b65be`` and ``15602a2``, with every earlier stage's inputs unchanged
+by content.
 

@@ -17,9 +17,9 @@ The picture shows the routed block of the fifteenth run (drawn by the routing st
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is {{REL11}}. The RTL froze at `132d9f2`; no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
+**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is the commit that first carries this sentence, whose hash the following commit writes here; its flow and configuration are those of `15602a2`, and it adds only documents and run records to them. The RTL froze at `132d9f2`; no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
 
-**Release 1.1: the scan mode times `scan_en`.** The `shift` mode now holds `test_mode` at 1 and leaves `scan_en` free, so it times shift, slow capture and `scan_en` itself at the scan clock: 30,739 timed endpoints against 21,187 before (`runs/scan_mode.rst`). A planned tree (`flow/scan_enable_tree.py`) replaces the buffer chains of placement's repair, so every SE pin is five buffers from the port, and the flow's hold repair at the clock-tree stage, at global route and in the ECO also reads the scan mode's view. The fifteenth run is the release 1.1 run. It started as `make signoff THREADS=8` in a clean checkout of `ced9508` with an empty build folder; its stages through detailed routing read the same figures as the fourteenth run's, line for line. The ECO's detailed routing failed inside its own session on both runs (a pin without an access point, then 177 violations that no round changed), so the checkout moved to `e5b65be`, where the ECO's routing runs in a session of its own, and then to `15602a2`, where the final step renames the scan-enable tree's output nets, which carried their buffers' names and kept the final netlist from loading. Each time `make signoff` reran only the stages whose inputs had changed. At `15602a2` sign-off passed every check except `record` (`SIGNOFF FAIL wetzlar_hist: 27 passed; failed: record`), which failed only on the timed endpoints (51,926 against 42,374 recorded) and exceptions (11 against 12) that the new scan mode changes. {{RECORD_RELEASE}} Setup at SS in `func` is +17.6 ps (1.0: +10.8 ps), hold +2.9 ps at worst (FF; 1.0: +7.7 ps); `shift` setup +897.0 ps and hold +2.9 ps. Power is 150.1 mW at SS and the static drop 2.11%. {{OWN15}} `make views` on the release build passed every check (652 s); the `shift` models now carry `scan_en`'s setup and hold (398 ps and 47 ps at SS). A clean run of the release commit from an empty build folder was not made.
+**Release 1.1: the scan mode times `scan_en`.** The `shift` mode now holds `test_mode` at 1 and leaves `scan_en` free, so it times shift, slow capture and `scan_en` itself at the scan clock: 30,739 timed endpoints against 21,187 before (`runs/scan_mode.rst`). A planned tree (`flow/scan_enable_tree.py`) replaces the buffer chains of placement's repair, so every SE pin is five buffers from the port, and the flow's hold repair at the clock-tree stage, at global route and in the ECO also reads the scan mode's view. The fifteenth run is the release 1.1 run. It started as `make signoff THREADS=8` in a clean checkout of `ced9508` with an empty build folder; its stages through detailed routing read the same figures as the fourteenth run's, line for line. The ECO's detailed routing failed inside its own session on both runs (a pin without an access point, then 177 violations that no round changed), so the checkout moved to `e5b65be`, where the ECO's routing runs in a session of its own, and then to `15602a2`, where the final step renames the scan-enable tree's output nets, which carried their buffers' names and kept the final netlist from loading. Each time `make signoff` reran only the stages whose inputs had changed. At `15602a2` sign-off passed every check except `record` (`SIGNOFF FAIL wetzlar_hist: 27 passed; failed: record`), which failed only on the timed endpoints (51,926 against 42,374 recorded) and exceptions (11 against 12) that the new scan mode changes. `signoff run --record` on the same build, from this repository, then renewed `runs/signoff.csv` (`SIGNOFF PASS wetzlar_hist: 28 passed`, the lock compared), and `signoff run --release` on it ended `SIGNOFF PASS wetzlar_hist: 29 passed` (`runs/excerpts/release_run15.txt`). Setup at SS in `func` is +17.6 ps (1.0: +10.8 ps), hold +2.9 ps at worst (FF; 1.0: +7.7 ps); `shift` setup +897.0 ps and hold +2.9 ps. Power is 150.1 mW at SS and the static drop 2.11%. Every own check passed (`runs/excerpts/own_checks_run15.txt`), among them the new scan report: `scan_en` reaches the scan flops' SE pins 339 to 405 ps after the port at SS, a spread of 66 ps (1.0: 1,606 ps), and the worst capture hold at FF is +39.7 ps (1.0: +8.4 ps). `make views` on the release build passed every check (652 s); the `shift` models now carry `scan_en`'s setup and hold (398 ps and 47 ps at SS). A clean run of the release commit from an empty build folder was not made.
 
 **Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release 1.0 run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. `signoff run --release` on the same build ended `SIGNOFF PASS wetzlar_hist: 29 passed`. The run record is `runs/release_run.rst`.
 
@@ -33,7 +33,7 @@ The limits are those of the locked limits file as it now stands: power and stati
 - Setup at SS has little margin at sign-off (17.6 ps on the release 1.1 run, 10.8 ps on 1.0). The flow's own session, which loads SS and FF together, reads the port budgets from another reference register than sign-off (the register nearest the mean clock arrival depends on the corners loaded); on the twelfth run the difference reached 17 to 21 ps on `ro_ready`. The ECO therefore repairs setup to 30 ps in its own view.
 - Many paths lie within a few picoseconds of the worst, since the leakage step slows paths down to the setup that the ECO left. One stage of the read-out's enable tree (a `BUFx3` driving 15 loads behind `ro_ready`) took 188 ps at SS at the fourteenth run's global route, against 158 ps on the thirteenth; better buffering of that net was not tried.
 - The `rtl` check's equivalence of the RTL and the netlist is not a full proof: 14 of 32,154 compare points (in the ring writer's `head_word`) rest on 20,000 random cycles.
-- DRC ran on {{DRC_WINDOWS}} of the die's 294 windows, not on all of them.
+- DRC ran on 178 of the die's 294 windows of the release 1.1 GDS (four further seeds, all clean; `runs/excerpts/drc_seeds_run15.txt`), and on 218 of 1.0's, not on all of them.
 - The register-file macros have a typical view only, so macro timing at SS and FF and the macro power are estimates.
 - Detailed routing at 8 threads does not always repeat exactly: the twelfth and thirteenth runs differed by 1.6 ps after detailed routing, while the fourteenth and fifteenth read the same figures through detailed routing.
 
@@ -58,12 +58,12 @@ The figures come from the fifteenth run (`build/run15`), the release 1.1 build d
 | Clock-pin slew at most 60 ps at TT | 48.2 ps | same |
 | Static IR drop at most 3% per rail, at SS | 2.11% (13.3 mV of 630 mV) | same |
 | Power at SS on the workload | 150.1 mW, of which 128.3 mW in the macros (1.2 mW each at full activity, an estimate) | same |
-| SLVT at most 25% of cells | 1.82% of 77,658 cells (LVT 20.4%, RVT 77.8%) | `make own-checks`, thirteenth run |
+| SLVT at most 25% of cells | 1.76% of 79,037 cells | `make own-checks`, fifteenth run |
 | Scan chains of at most 500 flops | 22 chains: 21 of 450 or 451 flops and the configuration domain's 73 | same |
 | Every chain shifts | all 22 chains | same |
 | No control output unknown after reset (four-state) | none unknown on the final netlist | same |
-| Idle standard-cell power at most 15% of full load, at SS | 13.0% (2.834 mW over 21.739 mW); TT 10.7%, FF 10.7% | same |
-| `cfg_clk` balanced with `core_clk` | mean insertion of `core_clk` less `cfg_clk`: -4.9 ps at SS, -5.1 ps at TT, -1.9 ps at FF | same |
+| Idle standard-cell power at most 15% of full load, at SS | 13.0% (2.832 mW over 21.831 mW); TT 10.6%, FF 10.6% | same |
+| `cfg_clk` balanced with `core_clk` | mean insertion of `core_clk` less `cfg_clk`: +5.1 ps at SS, +1.7 ps at TT, +3.7 ps at FF | same |
 | No instance of the withdrawn 128x64 macro | none in the netlist or any saved database | CI |
 
 At `QUEUE_DEPTH` 8, the depth of the original plan, the workload run gives 2,932 events per 1,000 cycles, below the three events per cycle that the specification asks for at 8 entries. The depth was set to 10, the smallest that meets the locked rate goal (see `runs/rate_study.rst`). The planned size of the plan replaces the specification's estimate of about 50,000 cells. About a third of the synthesized cells are the read-out collector, with its skid buffer of four 513-bit words, and the ring's shot table of 64 start pointers.
