@@ -17,7 +17,7 @@ The picture shows the routed block of the fifteenth run (drawn by the routing st
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is the commit that first carries this sentence, whose hash the following commit writes here; its flow and configuration are those of `15602a2`, and it adds only documents and run records to them. The RTL froze at `132d9f2`; no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
+**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is `eb0b75f`; its flow and configuration are those of `15602a2`, and the commits between add only documents and run records. The RTL froze at `132d9f2`; no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
 
 **Release 1.1: the scan mode times `scan_en`.** The `shift` mode now holds `test_mode` at 1 and leaves `scan_en` free, so it times shift, slow capture and `scan_en` itself at the scan clock: 30,739 timed endpoints against 21,187 before (`runs/scan_mode.rst`). A planned tree (`flow/scan_enable_tree.py`) replaces the buffer chains of placement's repair, so every SE pin is five buffers from the port, and the flow's hold repair at the clock-tree stage, at global route and in the ECO also reads the scan mode's view. The fifteenth run is the release 1.1 run. It started as `make signoff THREADS=8` in a clean checkout of `ced9508` with an empty build folder; its stages through detailed routing read the same figures as the fourteenth run's, line for line. The ECO's detailed routing failed inside its own session on both runs (a pin without an access point, then 177 violations that no round changed), so the checkout moved to `e5b65be`, where the ECO's routing runs in a session of its own, and then to `15602a2`, where the final step renames the scan-enable tree's output nets, which carried their buffers' names and kept the final netlist from loading. Each time `make signoff` reran only the stages whose inputs had changed. At `15602a2` sign-off passed every check except `record` (`SIGNOFF FAIL wetzlar_hist: 27 passed; failed: record`), which failed only on the timed endpoints (51,926 against 42,374 recorded) and exceptions (11 against 12) that the new scan mode changes. `signoff run --record` on the same build, from this repository, then renewed `runs/signoff.csv` (`SIGNOFF PASS wetzlar_hist: 28 passed`, the lock compared), and `signoff run --release` on it ended `SIGNOFF PASS wetzlar_hist: 29 passed` (`runs/excerpts/release_run15.txt`). Setup at SS in `func` is +17.6 ps (1.0: +10.8 ps), hold +2.9 ps at worst (FF; 1.0: +7.7 ps); `shift` setup +897.0 ps and hold +2.9 ps. Power is 150.1 mW at SS and the static drop 2.11%. Every own check passed (`runs/excerpts/own_checks_run15.txt`), among them the new scan report: `scan_en` reaches the scan flops' SE pins 339 to 405 ps after the port at SS, a spread of 66 ps (1.0: 1,606 ps), and the worst capture hold at FF is +39.7 ps (1.0: +8.4 ps). `make views` on the release build passed every check (652 s); the `shift` models now carry `scan_en`'s setup and hold (398 ps and 47 ps at SS). A clean run of the release commit from an empty build folder was not made.
 
