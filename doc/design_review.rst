@@ -178,7 +178,7 @@ integration notes give the tester.
        pin five buffers from the port), and the shift Liberty views carry
        ``scan_en``'s setup and hold.
      - Sign-off ``slack`` in ``shift`` at every corner on the release 1.1
-       run; ``make own-scan-report`` (insertion and spread at the SE
+       run (the sixteenth run); ``make own-scan-report`` (insertion and spread at the SE
        pins); the views' check. See the run record of the scan mode.
    * - S7
      - In capture (``test_mode`` high, ``scan_en`` low) the configuration
@@ -193,5 +193,6 @@ integration notes give the tester.
        slack allows. On release 1.0 the worst such path had +8.4 ps at FF;
        the timer had already timed it in the 1.0 ``shift`` mode, since it
        applies the scan flop's D-pin checks whatever SE is.
-     - Sign-off ``slack`` in ``shift`` at FF on the release 1.1 run;
+     - Sign-off ``slack`` in ``shift`` at FF on the release 1.1 run (the
+       sixteenth run: +4.4 ps at worst, capture core to config +41.8 ps);
        ``make own-scan-report`` (capture classes).

@@ -9,18 +9,19 @@ internal structure in the plan.
 Release 1.1
 -----------
 
-Release 1.1 is the layout of the fifteenth run (``build/run15``). It
-differs from 1.0 in the scan mode, which now times ``scan_en``, in the
-planned scan-enable tree, and in the flow's hold repair, which also reads
-the scan mode. Its flow is that of ``15602a2``. The run started from a
-clean checkout of ``ced9508`` with an empty build folder; the checkout
-was then moved twice, to fix the ECO's routing and the final names, and
-``make signoff`` reran only the stages whose inputs had changed (see the
-run record of the scan mode). ``signoff run --record`` and then
-``signoff run --release`` on that build ended ``SIGNOFF PASS``, the
-second with 29 checks passed. A clean run from an empty build folder at
-the release commit was not made. The views below were written from that
-build, and every view passed its check (652 s).
+Release 1.1 is the layout of the sixteenth run (``build/run16``), at
+commit ``53e5d8f``. It differs from 1.0 in the scan mode, which now
+times ``scan_en``, in the planned scan-enable tree, and in the flow's
+hold repair, which also reads the scan mode. ``make signoff THREADS=8``
+in a clean checkout of ``53e5d8f`` with an empty build folder ran
+straight through to the GDS and ended ``SIGNOFF PASS`` with 28 checks
+passed, and every own check passed. ``signoff run --release`` on the
+same build, from this repository at ``53e5d8f``, ended ``SIGNOFF PASS``
+with 29 checks passed, the comparison with the locked limits among them.
+Later commits change only documents, run records and the layout picture.
+The hand-off views below were written from that build with ``make
+views``, and every view passed its check (838 s). ``make
+views-selftest`` saw every broken view fail (173 s).
 
 Release 1.0
 -----------
@@ -32,19 +33,21 @@ with 28 checks passed, and every own check passed. ``signoff run
 --release`` on the same build, from this repository at ``2930ec1``,
 ended ``SIGNOFF PASS`` with 29 checks passed, the comparison with the
 locked limits among them. Later commits change only documents, run
-records and the layout picture. The hand-off views below were written
-from that build with ``make views``, and every view passed its check
+records and the layout picture. Its hand-off views were written from
+that build with ``make views``, and every view passed its check
 (693 s). ``make views-selftest`` saw every broken view fail (147 s).
 
-What the release does not cover:
+What the releases do not cover:
 
 * The register-file macros have a typical view only. Macro timing at SS
   and FF and the macro power are estimates (see Register-file timing and
   power).
-* Sign-off's DRC ran on a sample of the die's windows: 218 of 294 over
-  twelve runs (ten further seeds), all clean.
+* Sign-off's DRC ran on a sample of the die's windows: on release 1.1,
+  225 of 294 over fifteen runs (twelve further
+  seeds), all clean; on 1.0, 218 of 294 over twelve runs (ten further
+  seeds), all clean.
 * Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF). On
-  release 1.1 they are 17.6 ps and 2.9 ps.
+  release 1.1 they are 9.9 ps and 4.4 ps.
 
 Clocks
 ------
@@ -57,9 +60,9 @@ paths, so the two clocks must arrive at the block pins with their edges
 aligned. The skew budget between them at the pins is the hold
 uncertainty of the timing constraints (8 ps), because the block balances
 its own two trees against each other. The mean insertion delay from each
-clock pin to its registers is 342 ps at SS, 251 ps at TT and 201 ps at
-FF for ``clk``, and within 6 ps of that for ``cfg_clk`` (sign-off's
-clock arrival figures of the fifteenth run). The Liberty models carry these delays.
+clock pin to its registers is 339 ps at SS, 250 ps at TT and 202 ps at
+FF for ``clk``, and within 5 ps of that for ``cfg_clk`` (sign-off's
+clock arrival figures of the sixteenth run). The Liberty models carry these delays.
 
 In the scan mode (shift and capture), drive ``clk`` as the scan clock
 (100 MHz), hold ``test_mode`` high, and leave ``cfg_clk`` free. The block
@@ -135,9 +138,9 @@ the scan clock's 10 ns period, with ``test_mode`` held high and
   ======= ============ ============
   Corner  Setup (ps)   Hold (ps)
   ======= ============ ============
-  SS      398          47          
-  TT      283          34          
-  FF      217          31          
+  SS      399          39
+  TT      283          30
+  FF      217          29
   ======= ============ ============
 
   The hold is positive because ``clk`` reaches some registers later
@@ -172,19 +175,19 @@ activity that the specification states, so it is an estimate.
 =============================== ========== ==========
 Figure                          SS         TT
 =============================== ========== ==========
-Standard cells, full load       21.74 mW   26.29 mW
-Standard cells, idle            2.83 mW    2.81 mW
-Idle over full load             13.0%      10.7%
+Standard cells, full load       21.83 mW   26.43 mW
+Standard cells, idle            2.82 mW    2.81 mW
+Idle over full load             12.9%      10.6%
 Macros, full load               128.3 mW   \-
-Whole block, full load          150.0 mW   \-
+Whole block, full load          150.1 mW   \-
 =============================== ========== ==========
 
-At SS the standard cells draw 7.76 mW in the clock
-network, 8.56 mW in the registers and
-5.44 mW in the logic at full load. Leakage
-is 3.08 mW in all, macros included. The block
+At SS the standard cells draw 7.78 mW in the clock
+network, 8.57 mW in the registers and
+5.48 mW in the logic at full load. Leakage
+is 3.07 mW in all, macros included. The block
 figures at SS are sign-off's and the standard-cell figures the idle power
-check's, both on the thirteenth run (2930ec1).
+check's, both on the sixteenth run (release 1.1, ``53e5d8f``).
 
 The static IR drop inside the block at SS, with the supplies fed at
 every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The
@@ -371,16 +374,16 @@ are the committed text. They use OpenSTA's Tcl commands (``get_name``,
 ===== ====== ================================================= ============================
 Mode  Corner ``core_clk`` (``scan_clk`` in shift)              ``cfg_clk``
 ===== ====== ================================================= ============================
-func  SS     ``u_readout.skid_data[1653]_reg``                 ``u_axi.s_axi_rdata[8]_reg``
-func  TT     ``g_chan[7].u_chan.u_queue.entry[12]_reg``        ``u_axi.s_axi_rdata[3]_reg``
-func  FF     ``g_chan[3].u_chan.u_update.data_select[1]_reg``  ``u_axi.s_axi_rdata[4]_reg``
-shift SS     ``g_chan[7].u_chan.u_update.data_addr[2]_reg``    none
-shift TT     ``g_chan[7].u_chan.u_update.written_addr[3]_reg`` none
-shift FF     ``g_chan[7].u_chan.u_queue.entry[30]_reg``        none
+func  SS     ``g_chan[1].u_chan.u_update.new_data[27]_reg``    ``u_axi.irq_reg``
+func  TT     ``g_chan[1].u_chan.u_merge.merge_delta[20]_reg``  ``u_axi.s_axi_rdata[28]_reg``
+func  FF     ``g_chan[7].u_chan.u_update.data_addr[1]_reg``    ``u_axi.write_response_reg``
+shift SS     ``u_readout.ro_data[231]_reg``                    none
+shift TT     ``g_chan[3].u_chan.u_merge.merge_addr[6]_reg``    none
+shift FF     ``g_chan[2].u_chan.u_update.new_data[59]_reg``    none
 ===== ====== ================================================= ============================
 
 The reference registers in the table are the choices for the release 1.1
-layout (``build/run15``), and they change with every layout.
+layout (``build/run16``), and they change with every layout.
 
 How the views are checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -417,8 +420,8 @@ The target ends by reading every view back and fails on any error:
   clock to output may exceed the late one, and no two corners may have
   the same model.
 
-For the release 1.1 layout (``build/run15``) the largest differences were
-0.26 ps on clock to output (SS), from the interpolation between the
+For the release 1.1 layout (``build/run16``) the largest differences were
+0.23 ps on clock to output (SS), from the interpolation between the
 table loads, and 0.002 ps on setup and hold; the ``shift`` models carry
 2,756 figures each, the 2,752 of 1.0 and the setup and hold of a rising
 and a falling ``scan_en``. ``make views-selftest`` breaks

@@ -44,9 +44,11 @@ Thirteenth run, sign-off        2930ec1   sign-off    +10.8    0          +7.7  
 Fourteenth run, routed          158844c   routing     -31.4    -764.6     +9.3   0         0     \-
 (ECO failed)
 Fifteenth run, sign-off         ced9508,  sign-off    +17.6    0          +2.9   0         0     \-
-(release 1.1)                   e5b65be
-                                and
+(candidate, rerun from the      e5b65be
+ECO)                            and
                                 15602a2
+Sixteenth run, sign-off         53e5d8f   sign-off    +9.9     0          +4.4   0         0     \-
+(release 1.1, clean run)
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -67,8 +69,9 @@ records:
   leakage step, ECO margins), the sixth to twelfth runs, and the
   thirteenth run, which is release 1.0.
 * ``scan_mode.rst``: the scan mode with ``scan_en`` free, the 1.0 layout
-  read in it, the scan-enable tree, and the fourteenth and fifteenth
-  runs, the second of which is release 1.1.
+  read in it, the scan-enable tree, and the fourteenth to sixteenth
+  runs: the fifteenth made the first release 1.1 candidate, and the
+  sixteenth, a clean run at the release commit, is release 1.1.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one

@@ -268,7 +268,7 @@ minutes, routing about 80 minutes (repair at global route 3,436 s,
 detailed routing 1,302 s), the ECO's repair 258 s and its routing 1,337
 s, the leakage step about 9 minutes, sign-off 11 minutes.
 
-The scan report on the release database (``runs/excerpts/scan_mode_run15.txt``;
+The scan report on the candidate's final database (``runs/excerpts/scan_mode_run15.txt``;
 slack in ps, insertion from ``scan_en``'s arrival at the port):
 
 ================================= ========= ========= =========
@@ -311,14 +311,143 @@ THREADS=4`` in a fresh clone of ``ee43f6b`` with an empty HOME passed 7
 of 7.
 
 Four further DRC draws (``--seed 1`` to ``4``, each with its own
-``--out``) on the release GDS were all clean. With the draw of the full
-runs, ``scripts/drc_windows.py`` counts 178 of the 294 windows (60.5%)
-checked (``runs/excerpts/drc_seeds_run15.txt``); the other 116 were not
-checked.
+``--out``) on this GDS were all clean. With the draw of the full runs,
+``scripts/drc_windows.py`` counts 178 of the 294 windows (60.5%) checked.
+Fourteen more (``--seed 5`` to ``18``), run beside the sixteenth run,
+were all clean too and brought the count to 235 (79.9%)
+(``runs/excerpts/drc_seeds_run15.txt``).
 
-The build was not made in one clean run at its release commit: the
+The build was not made in one clean run at its release commit, so it
+made only a candidate for release 1.1 (``eb0b75f``): the
 stages through detailed routing come from the clean checkout of
 ``ced9508``, and the ECO, the leakage step and the final step from
 ``e5b65be`` and ``15602a2``, with every earlier stage's inputs unchanged
 by content.
 
+
+Sixteenth run: the release 1.1 run
+----------------------------------
+
+``make signoff THREADS=8`` in a clean checkout of ``53e5d8f``, whose flow
+and configuration are those of ``15602a2``, with an empty build folder,
+ran straight through to the GDS, the sign-off run and the own checks in
+3 hours 1 minute (``/usr/bin/time``: 37,468 s of user time, largest
+resident set 14.7 GB) and ended ``SIGNOFF PASS wetzlar_hist: 28 passed``
+with every own check passed (``runs/excerpts/signoff_run16.txt``,
+``runs/excerpts/own_checks_run16.txt``). ``record`` passed against the
+figures that the fifteenth run had recorded.
+
+Every stage through global route read the same figures as the fifteenth
+run, line for line. Detailed routing did not: it left setup at SS at
+-39.1 ps (fifteenth run: -31.4 ps), and the layout differs from there on.
+The scan view's hold repair added the same cells as on the fifteenth run:
+119 delay buffers on 58 endpoints at the clock-tree stage, 1,236 on 1,199
+endpoints at global route (none of them under hold, worst +10.3 ps, all
+under the 25 ps margin), and 8 on 8 SE pins in the ECO
+(``runs/excerpts/eco_run16.txt``).
+
+The ECO found 17 slew and capacitance misses and setup at -39.1 ps,
+repaired them to +31.8 ps in its own view with 70 new or resized cells
+on 168 nets, and ``flow/eco_route.tcl`` then routed the whole block again
+from a new global route in a session of its own: 79,407 wires off, global
+route 33 s, detailed route 1,523 s, 0 violations. The flow's reports, one
+corner a session (``func``, ps):
+
+=================== ======== ======== ======== ======== ======== ========
+Stage               Setup SS Setup TT Setup FF Hold SS  Hold TT  Hold FF
+=================== ======== ======== ======== ======== ======== ========
+Routed              -39.1    +74.4    +132.9   +22.3    +23.2    +9.9
+After the ECO       +10.7    +113.0   +145.0   +32.2    +13.4    +2.1
+After leakage       +9.9     +104.2   +142.0   +31.8    +17.7    +4.4
+=================== ======== ======== ======== ======== ======== ========
+
+Routing the block again cost 21.1 ps of the ECO's setup at SS (14.4 ps on
+the fifteenth run). The worst path after it runs from channel 7's credit
+return (``g_chan[7].u_chan.u_merge.credit_return[1]_reg``) across the die
+to the input stage (``u_frontend.u_input.offer_beat[57]_reg/D``), where
+one ``BUFx2`` of placement's repair (``place7329``) takes 128 ps on its
+new wire. The ECO repairs with the wires of the earlier route and cannot
+see the new ones. The leakage step cut the leakage at SS from 3,619.2 to
+3,042.5 uW with 62,702 cells of a slower flavour, down to a setup floor
+of 9.7 ps.
+
+Sign-off (``runs/excerpts/signoff_run16.txt``), slack in ps:
+
+======================== ========== ========== ========== ========== ========== ==========
+Mode                     Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+======================== ========== ========== ========== ========== ========== ==========
+``func``                 +9.9       +108.4     +153.8     +31.8      +17.7      +4.4
+``shift``                +897.3     +913.1     +922.1     +31.8      +17.7      +4.4
+======================== ========== ========== ========== ========== ========== ==========
+
+Setup at SS in ``func`` is 0.9 ps worse than 1.0's +10.8 ps and 7.7 ps
+worse than the fifteenth run's. The worst path runs from
+``u_frontend.u_control.state_run_reg`` to
+``u_frontend.u_allocator.credit_ge[34]_reg/D``: 870 ps from the launch clock pin to D, with the
+launch register's clock leaf 38 ps later than the capture register's. It
+is one of many paths within a picosecond or two of the worst (the next
+four are at +10.6 to +11.0 ps), since the leakage step slows paths down
+to the floor that the ECO leaves, and that floor follows the ECO's second
+route (9.7 ps here, 17.3 ps on the fifteenth run, 10.3 ps on 1.0). Hold at
+FF is +4.4 ps (1.0: +7.7 ps): routing the whole block again after the
+ECO's hold repair left it at +2.1 ps, under the ECO's 5 ps margin, and the
+leakage step brought it to +4.4 ps. Power at SS is 150.1 mW and the
+static drop 2.11% (13.3 mV at a histogram macro of channel 1). The
+clock-pin slew is 39.4 ps at TT and the core clock's port skew 29.7 ps at
+SS (limit 47.2 ps).
+
+The scan report on the release database (``make own-scan-report``, in
+``runs/excerpts/own_checks_run16.txt``; slack in ps, insertion from
+``scan_en``'s arrival at the port):
+
+================================= ========= ========= =========
+Class                             SS        TT        FF
+================================= ========= ========= =========
+``scan_en`` to flop SE, setup     +5,450.0  +5,578.8  +5,653.8
+``scan_en`` to flop SE, hold      +215.5    +168.3    +131.5
+``scan_en`` to gate SE, setup     +5,176.0  +5,390.2  +5,511.7
+``scan_en`` to gate SE, hold      +452.7    +333.8    +256.7
+Gate enable (ENA), hold           +197.9    +134.2    +99.0
+Capture core to config, hold      +100.6    +61.6     +41.8
+Capture config to core, hold      +118.1    +75.1     +45.2
+Insertion at flop SE, late        342 - 415 250 - 301 194 - 238
+Spread at flop SE, late           73.0      50.8      44.2
+Spread at gate SE, late           47.0      29.3      31.0
+================================= ========= ========= =========
+
+Every own check passed: SLVT 1.68% of 79,040 cells, idle power 12.9% at
+SS (2.824 of 21.825 mW), 22 chains that shift, ``core_clk`` less
+``cfg_clk`` insertion +1.6, +0.9 and +4.3 ps at SS, TT and FF.
+
+Stage times at 8 threads, from the stage logs: the clock-tree stage's
+steps 807 s (gate balance 568 s), repair at global route 2,932 s, detailed
+routing 1,425 s, the ECO's repair 295 s and its routing 1,556 s, the
+leakage step 721 s, sign-off 790 s.
+
+``signoff run --release -j 6`` on the same build, from this repository at
+``53e5d8f`` (whose ``runs/signoff.csv`` held the fifteenth run's
+figures), ended ``SIGNOFF PASS wetzlar_hist: 29 passed``, the lock
+compared (``runs/excerpts/release_run16.txt``). ``signoff run --record
+-j 6`` on the same build then renewed ``runs/signoff.csv`` with this
+run's figures and ended ``SIGNOFF PASS wetzlar_hist: 28 passed``
+(``runs/excerpts/record_run16.txt``).
+
+``make views THREADS=3`` wrote every view and its check passed in 838 s,
+and ``make views-selftest`` saw all 22 broken views fail in 173 s
+(``runs/excerpts/views_run16.txt``; both ran beside other runs, hence
+the longer times than on the fifteenth run). The largest differences
+between the models and the routed block were 0.23 ps on clock to output
+(SS) and 0.002 ps on setup and hold. The ``shift`` models ask the tester
+for ``scan_en`` setup of 399, 283 and 217 ps and hold of 39, 30 and
+29 ps at SS, TT and FF, the worse of a rising and a falling ``scan_en``
+(fifteenth run: 398 and 47 ps at SS).
+
+Twelve further DRC draws (``--seed 1`` to ``12``, each with its own
+``--out``) on the release GDS were all clean. With the draws of the
+sign-off, release and record runs, ``scripts/drc_windows.py`` counts 225
+of the 294 windows (76.5%) checked (``runs/excerpts/drc_seeds_run16.txt``,
+with a map of the windows); the other 69 were not checked. The draws
+reach new windows ever more rarely: on the fifteenth run's GDS, eighteen
+further draws reached 235 windows (``runs/excerpts/drc_seeds_run15.txt``),
+and 49 of the 59 left lay in the three rows of windows along the north
+and south edges, over the histogram macros.

@@ -52,6 +52,8 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0,
                         help="largest window edge in um; the die is divided evenly into windows no larger")
+    parser.add_argument("--map", action="store_true",
+                        help="also draw the windows, north at the top: # checked, . not checked")
     args = parser.parse_args()
 
     columns, rows = (math.ceil(edge / args.window) for edge in args.die)
@@ -77,6 +79,10 @@ def main():
         log(f"{folder}: {len(seen)} windows, {len(new)} not checked before, {len(covered)} in all")
     total = columns * rows
     log(f"{len(covered)} of {total} windows checked ({100.0 * len(covered) / total:.1f}%)")
+    if args.map:
+        log(f"map of {columns} columns by {rows} rows of {pitch[0]:.2f} x {pitch[1]:.2f} um, north at the top")
+        for row in range(rows - 1, -1, -1):
+            log("".join("#" if (column, row) in covered else "." for column in range(columns)))
 
 
 if __name__ == "__main__":
