@@ -451,3 +451,7 @@ reach new windows ever more rarely: on the fifteenth run's GDS, eighteen
 further draws reached 235 windows (``runs/excerpts/drc_seeds_run15.txt``),
 and 49 of the 59 left lay in the three rows of windows along the north
 and south edges, over the histogram macros.
+
+A CI-equivalent run, ``.ci/run`` in a fresh clone of ``e7f9bdd`` (the
+release's run records and documents) with an empty HOME, passed 7 of 7
+in 13 minutes.
