@@ -240,27 +240,31 @@ ECO_SETTINGS = --setting ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) --setting ECO_SETU
   --setting ECO_HOLD_BUFFER_DELAY=$(ECO_HOLD_BUFFER_DELAY) \
   --setting ECO_HOLD_BUFFER_HOLD_DELAY=$(ECO_HOLD_BUFFER_HOLD_DELAY) --setting ECO_HOLD_CHAIN=$(ECO_HOLD_CHAIN) \
   --setting ECO_GATE_BUFFER=$(ECO_GATE_BUFFER) --setting ECO_GATE_TOLERANCE=$(ECO_GATE_TOLERANCE) \
-  --setting ECO_GATE_BUFFER_LIMIT=$(ECO_GATE_BUFFER_LIMIT) --setting ECO_GATE_SETUP_KEEP=$(ECO_GATE_SETUP_KEEP)
-export ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_BUFFER ECO_HOLD_BUFFER_DELAY ECO_HOLD_BUFFER_HOLD_DELAY ECO_HOLD_CHAIN \
+  --setting ECO_GATE_BUFFER_LIMIT=$(ECO_GATE_BUFFER_LIMIT) --setting ECO_GATE_SETUP_KEEP=$(ECO_GATE_SETUP_KEEP) \
+  --setting ECO_ROUNDS=$(ECO_ROUNDS) --setting ECO_MIN_GAIN=$(ECO_MIN_GAIN)
+export ECO_ROUNDS ECO_MIN_GAIN ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_HOLD_MARGIN ECO_SLEW_MARGIN ECO_HOLD_BUFFER ECO_HOLD_BUFFER_DELAY ECO_HOLD_BUFFER_HOLD_DELAY ECO_HOLD_CHAIN \
   ECO_GATE_BUFFER ECO_GATE_TOLERANCE ECO_GATE_BUFFER_LIMIT ECO_GATE_SETUP_KEEP
 
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
 
-$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/eco_route.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
-	@rm -f $(LAYOUT_DIR)/8_eco_placed.odb
-	LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$(LAYOUT_DIR)/7_routed.odb SPEF_FILE=$(LAYOUT_DIR)/7_routed.spef SDC_FILE=$(FUNC_SDC) \
-	  $(call LAYOUT_LOGGED,8_eco,flow/eco.tcl)
-	@grep "^eco:" $(LAYOUT_DIR)/logs/8_eco.log
-	@if [ -f $(LAYOUT_DIR)/8_eco_placed.odb ]; then \
-	  LAYOUT_DIR=$(LAYOUT_DIR) ECO_PLACED_DB=$(LAYOUT_DIR)/8_eco_placed.odb SDC_FILE=$(FUNC_SDC) \
-	    $(call LAYOUT_LOGGED,8_eco_route,flow/eco_route.tcl); \
-	  grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_route.log; \
-	fi
+	@rm -f $(LAYOUT_DIR)/8_eco_r*
+	@base=$(LAYOUT_DIR)/7_routed; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$$base.odb SPEF_FILE=$$base.spef SDC_FILE=$(FUNC_SDC) \
+	    $(call LAYOUT_LOGGED,8_eco_r$$round,flow/eco.tcl); \
+	  grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_r$$round.log; \
+	  status=$$(cut -d" " -f1 $(LAYOUT_DIR)/8_eco_r$$round.status) || exit 1; \
+	  if [ "$$status" = kept ]; then base=$(LAYOUT_DIR)/8_eco_r$$round; else break; fi; \
+	done; \
+	echo "eco: the stage ends on $$base"; \
+	for suffix in odb def v spef; do cp $$base.$$suffix $(LAYOUT_DIR)/8_eco.$$suffix.tmp || exit 1; done; \
+	for suffix in def v spef odb; do mv $(LAYOUT_DIR)/8_eco.$$suffix.tmp $(LAYOUT_DIR)/8_eco.$$suffix; done
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/8_eco.spef)
 
 LEAKAGE_SETTINGS = --setting LEAKAGE_SETUP_MARGIN=$(LEAKAGE_SETUP_MARGIN) --setting LEAKAGE_SETUP_GIVE=$(LEAKAGE_SETUP_GIVE) \
@@ -271,7 +275,7 @@ export LEAKAGE_SETUP_MARGIN LEAKAGE_SETUP_GIVE LEAKAGE_MAX_SLEW LEAKAGE_HOLD_MAR
 # Leakage recovery: slower flavours on the routed cells that have the slack
 leakage: $(LAYOUT_DIR)/9_leakage.odb
 
-$(STAMP_DIR)/leakage: $(LAYOUT_DIR)/8_eco.odb flow/leakage.tcl flow/report_corner.tcl $(FUNC_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/leakage: $(LAYOUT_DIR)/8_eco.odb flow/leakage.tcl flow/report_corner.tcl scripts/hold_buffers.py $(FUNC_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(LEAKAGE_SETTINGS)
 
 $(LAYOUT_DIR)/9_leakage.odb: $(STAMP_DIR)/leakage
@@ -279,6 +283,9 @@ $(LAYOUT_DIR)/9_leakage.odb: $(STAMP_DIR)/leakage
 	  $(call LAYOUT_LOGGED,9_leakage,flow/leakage.tcl)
 	@grep "^leakage:" $(LAYOUT_DIR)/logs/9_leakage.log
 	@$(call CORNER_REPORTS,$@,$(LAYOUT_DIR)/9_leakage.spef)
+	@$(PYTHON3) scripts/hold_buffers.py cts=$(LAYOUT_DIR)/6_cts.def route=$(LAYOUT_DIR)/7_routed.def \
+	  $$(ls $(LAYOUT_DIR)/8_eco_r*.def 2>/dev/null | sort -V | sed -E 's|^(.*/8_eco_(r[0-9]+)\.def)$$|eco_\2=\1|') \
+	  leakage=$(LAYOUT_DIR)/9_leakage.def --out $(LAYOUT_DIR)/reports/hold_buffers.rpt
 
 # Layout stream and the final database
 gds: $(FINAL_DIR)/wetzlar_hist.gds

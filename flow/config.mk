@@ -53,7 +53,7 @@ CTS_HOLD_SETUP_MARGIN ?= 30
 
 # Routing
 ROUTE_LAYER_ADJUSTMENT ?= 0.25
-ROUTE_HOLD_MARGIN ?= 25
+ROUTE_HOLD_MARGIN ?= 10
 ROUTE_SETUP_MARGIN ?= 10
 ROUTE_HOLD_SETUP_MARGIN ?= 20
 # Percent of the Liberty slew and capacitance limits kept free at global route
@@ -67,7 +67,7 @@ ECO_SETUP_MARGIN ?= 10
 # Setup that the ECO repairs to, above the margin, for the port budgets that sign-off reads
 # from another reference register (ps)
 ECO_SETUP_TARGET ?= 30
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 7
 # Delay buffers in front of an endpoint under the hold margin: the cell, the hold that
 # one gives at FF and the setup it takes at SS (ps), and the longest chain
 ECO_HOLD_BUFFER ?= BUFx2_ASAP7_75t_L
@@ -82,6 +82,10 @@ ECO_GATE_BUFFER_LIMIT ?= 3
 ECO_GATE_SETUP_KEEP ?= 40
 # Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
 ECO_SLEW_MARGIN ?= 10
+# Rounds of repair and incremental routing on the routed database, each kept only when it
+# takes the shortfall against the setup target and hold margin down by more than ECO_MIN_GAIN (ps)
+ECO_ROUNDS ?= 4
+ECO_MIN_GAIN ?= 0.5
 
 # Leakage recovery after the ECO: slower flavours where setup at SS keeps its
 # margin, in steps of slack (ps)

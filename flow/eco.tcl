@@ -1,4 +1,4 @@
-# Timing ECO on the routed database
+# Timing ECO round on the routed database
 
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
@@ -6,16 +6,19 @@ source [file join [file dirname [info script]] hold_repair.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
+set round $::env(ECO_ROUND)
+set out_name 8_eco_r$round
 
 set step_start [clock seconds]
 proc step_done {name} {
-  global step_start
-  puts "eco: $name took [expr {[clock seconds] - $step_start}] s"
+  global step_start round
+  puts "eco: round $round, $name took [expr {[clock seconds] - $step_start}] s"
   set step_start [clock seconds]
 }
 
 proc slack_summary {title} {
-  puts [format "eco: %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $title \
+  global round
+  puts [format "eco: round %s, %s, setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $round $title \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
 
@@ -35,6 +38,8 @@ read_sdc $::env(SDC_FILE)
 source [lindex $KIT_SET_RC_TCL 0]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  $::env(ROUTE_LAYER_ADJUSTMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 read_spef -corner ss $::env(SPEF_FILE)
 read_spef -corner ff $::env(SPEF_FILE)
@@ -42,7 +47,7 @@ slack_summary "routed, extracted"
 
 # Hold in the scan mode's view, read in a session of its own on the routed database and
 # its extracted parasitics
-set shift_list [shift_view_list 8_eco $::env(IN_DB) $::env(SPEF_FILE) $::env(ECO_HOLD_MARGIN)]
+set shift_list [shift_view_list $out_name $::env(IN_DB) $::env(SPEF_FILE) $::env(ECO_HOLD_MARGIN)]
 set handle [open $shift_list]
 set shift_misses [expr {[llength [split [string trim [read $handle]] "\n"]] - 1}]
 close $handle
@@ -55,14 +60,14 @@ set hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
+set status_file $layout_dir/$out_name.status
+file delete -force $status_file
 if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0
     && $shift_misses == 0} {
-  puts "eco: nothing to repair"
-  file delete -force $layout_dir/8_eco_placed.odb
-  write_db $layout_dir/8_eco.odb
-  write_def $layout_dir/8_eco.def
-  write_verilog $layout_dir/8_eco.v
-  file copy -force $::env(SPEF_FILE) $layout_dir/8_eco.spef
+  puts "eco: round $round, targets met, nothing to repair"
+  set handle [open $status_file w]
+  puts $handle "met $setup_wns $hold_wns"
+  close $handle
   exit 0
 }
 
@@ -77,6 +82,7 @@ foreach inst [$block getInsts] {
 # Repair on the extracted parasitics, with the wires in place. A long routed wire
 # can degrade the slew at its far loads past the limit that placement estimated.
 remove_fillers
+global_route -start_incremental
 
 # Gated subtrees that routing left early. The tree stage aligns each root clock gate's
 # subtree with the free-running registers on estimated wires; on the twelfth run the
@@ -282,7 +288,6 @@ if {[llength $hold_buffers]} {
   }
 }
 puts "eco: [llength $hold_buffers] hold buffers on paths under $::env(ECO_SETUP_MARGIN) ps of setup taken out, [dict size $merged_nets] nets joined, [llength $kept_nets] of them kept free of hold buffers"
-global_route -start_incremental
 slack_summary "hold buffers taken out"
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
@@ -401,16 +406,67 @@ dict for {name net} $rerouted {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $rerouted] nets rerouted"
-global_route -end_incremental
+puts "eco: round $round, [llength $changed] instances new or resized, [dict size $rerouted] nets rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/$out_name.congestion.rpt
 step_done "repair"
 
 filler_placement $KIT_FILL_CELLS
 global_connect
 check_placement -verbose
 
-# Routing runs in a session of its own (flow/eco_route.tcl), from this placed and
-# filled database
+# Route the nets taken off, and keep every other wire
+proc count_violations {report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach text [split [read $handle] "\n"] {
+      if {[string match "violation type:*" [string trim $text]]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}
+set report $report_dir/$out_name.drc.rpt
+file delete -force $report
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $report -verbose 1
+set violations [count_violations $report]
+puts "eco: round $round, router violations $violations"
+step_done "detailed route"
+
 global_connect
-write_db $layout_dir/8_eco_placed.odb
-puts "eco: wrote $layout_dir/8_eco_placed.odb for routing"
+write_db $layout_dir/$out_name.odb
+write_def $layout_dir/$out_name.def
+write_verilog $layout_dir/$out_name.v
+
+# Extract again and read the round's result
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [lindex $KIT_RCX_RULES 0]
+write_spef $layout_dir/$out_name.spef
+read_spef -corner ss $layout_dir/$out_name.spef
+read_spef -corner ff $layout_dir/$out_name.spef
+slack_summary "routed again, extracted"
+step_done "extraction"
+if {$violations} {
+  puts "eco: error: $violations violations are left after detailed routing; see $report"
+  exit 1
+}
+
+# Keep the round when it takes the shortfall against both targets down by more than
+# ECO_MIN_GAIN; otherwise the stage goes on from the round before
+proc shortfall {setup hold} {
+  return [expr {max(0.0, $::env(ECO_SETUP_TARGET) - $setup) + max(0.0, $::env(ECO_HOLD_MARGIN) - $hold)}]
+}
+set setup_after [sta::worst_slack -max]
+unset_case_analysis [get_ports scan_en]
+set hold_after [sta::worst_slack -min]
+set_case_analysis 0 [get_ports scan_en]
+set before [shortfall $setup_wns $hold_wns]
+set after [shortfall $setup_after $hold_after]
+set gained [expr {$before - $after > $::env(ECO_MIN_GAIN)}]
+puts [format "eco: round %s, shortfall %.1f ps before and %.1f ps after (setup %.1f to %.1f ps, hold %.1f to %.1f ps), %s" \
+  $round $before $after $setup_wns $setup_after $hold_wns $hold_after [expr {$gained ? "kept" : "no gain"}]]
+set handle [open $status_file w]
+puts $handle "[expr {$gained ? "kept" : "no-gain"}] $setup_after $hold_after"
+close $handle

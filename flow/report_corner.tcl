@@ -29,6 +29,57 @@ proc line {text} {
   puts "report: $corner $text"
 }
 
+# Check that the SPEF annotates every driven net. A driver without parasitics counts
+# only when its net has a load, since unused ports and the tree's dummy loads have no wire.
+proc has_load {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 1} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[llength [get_ports -quiet $name]] == 1} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 1
+  }
+  if {[llength $net] == 0} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  return [expr {[llength $loads] + [llength $ports] > 0}]
+}
+if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
+  utl::teeStringBegin
+  report_parasitic_annotation -report_unannotated
+  set text [utl::teeStringEnd]
+  set section ""
+  set unannotated 0
+  set partial -1
+  foreach text_line [split $text "\n"] {
+    if {[regexp {^Found (\d+) unannotated drivers} $text_line -> count]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $text_line -> count]} {
+      set section partial
+      set partial $count
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $text_line -> name]} {
+      if {[has_load $name]} {
+        incr unannotated
+        puts "report: $corner no parasitics on the loaded net of $name"
+      }
+    }
+  }
+  if {$partial < 0} {
+    puts "report: error: the annotation report has no count of partially annotated drivers"
+    exit 1
+  }
+  line "spef_unannotated_loaded_drivers $unannotated"
+  line "spef_partially_annotated_drivers $partial"
+  if {$unannotated + $partial > 0} {
+    close $out
+    puts "report: error: $unannotated loaded drivers without parasitics and $partial partly annotated in $::env(SPEF_FILE)"
+    exit 1
+  }
+}
+
 # Slack
 line [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 line [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -59,13 +59,7 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns 100
 hold_repair_off_ports -hold_margin $::env(ROUTE_HOLD_MARGIN) -setup_margin $::env(ROUTE_HOLD_SETUP_MARGIN)
-# Hold in the scan mode's view, read on a copy of the database as it stands, with the
-# wires estimated from placement since the copy holds no global route
-write_db $layout_dir/7_grt_hold.odb
-set shift_list [shift_view_list 7_grt $layout_dir/7_grt_hold.odb "" $::env(ROUTE_HOLD_MARGIN)]
-shift_view_hold_buffers $shift_list $::env(ROUTE_HOLD_MARGIN) $::env(ROUTE_HOLD_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN) \
-  $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_BUFFER_HOLD_DELAY) $::env(ECO_HOLD_BUFFER_DELAY) route_shift_hold
-file delete $layout_dir/7_grt_hold.odb
+# The scan mode's view is repaired by the ECO, on the extracted wires
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/7_global_route.repair.congestion.rpt
 estimate_parasitics -global_routing

@@ -161,7 +161,9 @@ def main():
         index = count[0]
         count[0] += 1
         inst = odb.dbInst_create(block, masters[master_name], f"scan_en_tree_{level}_{index}")
-        out = odb.dbNet_create(block, f"scan_en_tree_{level}_{index}")
+        # Name the net apart from its buffer: a SPEF reader takes "net:node" for an
+        # instance pin when a net and an instance share a name, and the net loses its parasitics
+        out = odb.dbNet_create(block, f"scan_en_net_{level}_{index}")
         inst.findITerm("A").connect(input_net)
         inst.findITerm("Y").connect(out)
         for pin, net in supplies:
@@ -220,6 +222,11 @@ def main():
         fail(f"scan-enable pins lie {sorted(depths)} buffers from the port, planned {depth + 2}")
     if len(traced) != count[0]:
         fail(f"{count[0]} buffers made, {len(traced)} traced from the port")
+
+    # Check that no net shares a name with an instance
+    clashes = [net.getName() for net in block.getNets() if block.findInst(net.getName()) is not None]
+    if clashes:
+        fail(f"{len(clashes)} nets are named like an instance, the first {clashes[0]}")
 
     # Report each level: buffers, fanout and half-perimeter of the nets they drive
     lines = [f"# Scan-enable tree of {block.getName()}, written by flow/scan_enable_tree.py",
