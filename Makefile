@@ -225,7 +225,7 @@ ROUTE_SETTINGS = --setting ROUTE_LAYER_ADJUSTMENT=$(ROUTE_LAYER_ADJUSTMENT) \
 # Global route, repair, fill, detailed route, parasitics and the final netlist
 route: $(LAYOUT_DIR)/7_routed.odb
 
-$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/route: $(LAYOUT_DIR)/6_cts.odb flow/route.tcl flow/enable_tree.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS)
 
 $(LAYOUT_DIR)/7_routed.odb: $(STAMP_DIR)/route

@@ -3,6 +3,7 @@
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] enable_tree.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -54,6 +55,14 @@ step_done "global route"
 estimate_parasitics -global_routing
 slack_summary "after global route"
 global_route -start_incremental
+
+# Rebuild the enable networks on the worst paths as planned trees. Placement's repair left
+# the read-out enable behind ro_ready as a chain of four buffers, about 236 ps from the NOR
+# gate to the data registers' logic at SS, where a tree sized by load takes about 122 ps.
+plan_enable_trees -scene ss -paths 100 -fanout 8 -loads 24 -branches 8 -gain 20 -window 20 \
+  -buffer_cells {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+slack_summary "after the enable trees"
+
 # Margins on the Liberty slew and capacitance limits, since extraction after detailed routing
 # reads longer wires than the global route's estimate (scan_out buffers over 320 ps before)
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_CAP_MARGIN)
