@@ -1,6 +1,4 @@
 # Pin access probe
-#
-# Usage: DB=layout.odb PIN=inst/term [SITES=4] openroad -no_splash -no_init -exit scripts/pin_access_probe.tcl
 
 proc fail {message} {
   puts "probe: error: $message"
@@ -81,6 +79,13 @@ set sites 4
 if {[info exists ::env(SITES)]} {
   set sites $::env(SITES)
 }
+set margin 0.036
+if {[info exists ::env(MARGIN)]} {
+  set margin $::env(MARGIN)
+}
+if {![string is integer -strict $sites] || ![string is double -strict $margin]} {
+  fail "SITES must be an integer and MARGIN a number of um"
+}
 read_db $::env(DB)
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
@@ -117,7 +122,7 @@ location ([um [lindex $location 0]] [um [lindex $location 1]]) status [$inst get
 box [box_text [$inst getBBox]]"
 puts "probe: pin $term_name net $net_name"
 
-# Pin shapes, placed
+# Print the pin shapes as placed
 set pin_x_min {}
 foreach mpin [[$iterm getMTerm] getMPins] {
   foreach box [$mpin getGeometry] {
@@ -143,7 +148,7 @@ if {$pin_x_min eq ""} {
 set pin_box [new_rect $pin_x_min $pin_y_min $pin_x_max $pin_y_max]
 puts "probe: pin box [box_text $pin_box]"
 
-# Track positions of M1 to M3
+# Collect the track positions of M1 to M3
 set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3} {
   set layer [$tech findLayer $layer_name]
@@ -178,9 +183,9 @@ proc track_flags {x y} {
   return [expr {[llength $flags] ? "on [join $flags /] track" : "off track"}]
 }
 
-# Access points stored in the database. Tcl cannot read the per-index sets of a master pin,
-# so every stored point of the master pin is listed at this instance's location, and the
-# iterm's preferred points mark the ones that the router chose.
+# List the access points stored in the database. Tcl cannot read the per-index sets of a
+# master pin, so every stored point of the master pin is listed at this instance's
+# location, and the iterm's preferred points mark the ones that the router chose.
 set access_index [$inst getPinAccessIdx]
 puts "probe: pin access index $access_index"
 set mpins [[$iterm getMTerm] getMPins]
@@ -200,7 +205,22 @@ foreach access_point [$block getAccessPoints] {
 }
 puts "probe: $stored access points stored for the master pin, [llength $preferred] preferred on this iterm"
 
-# Neighbours on the row and the rows above and below
+# Flag preferred points of another master's pin, which a resize leaves behind
+foreach access_point $preferred {
+  set owner [$access_point getMPin]
+  if {[lsearch -exact $mpins $owner] >= 0} {
+    continue
+  }
+  set owner_name "[[[$owner getMTerm] getMaster] getName]/[[$owner getMTerm] getName]"
+  lassign [$access_point getPoint] x y
+  set x [expr {[lindex $location 0] + $x}]
+  set y [expr {[lindex $location 1] + $y}]
+  set inside [expr {$x >= $pin_x_min && $x <= $pin_x_max && $y >= $pin_y_min && $y <= $pin_y_max ? "in pin box" : "outside pin box"}]
+  puts "probe: stale preferred access point of $owner_name [access_text $access_point]\
+placed ([um $x] [um $y]) [track_flags $x $y], $inside"
+}
+
+# List the neighbours on the row and the rows above and below
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set inst_box [$inst getBBox]
@@ -231,7 +251,7 @@ foreach other [$block getInsts] {
 }
 puts "probe: [llength $neighbours] neighbours within $sites sites and one row"
 
-# Tracks across the pin box
+# Print the tracks across the pin box
 foreach layer_name {M1 M2 M3} {
   if {![info exists direction($layer_name)]} {
     puts "probe: tracks $layer_name none"
@@ -255,19 +275,20 @@ foreach layer_name {M1 M2 M3} {
   }
 }
 
-# Shapes over the pin box on M1 to M3
+# List the shapes within the margin of the pin box on M1 to M3
 set layers {M1 V1 M2 V2 M3}
-set qx_min $pin_x_min
-set qy_min $pin_y_min
-set qx_max $pin_x_max
-set qy_max $pin_y_max
+set bloat [expr {round($margin * $dbu)}]
+set query_x_min [expr {$pin_x_min - $bloat}]
+set query_y_min [expr {$pin_y_min - $bloat}]
+set query_x_max [expr {$pin_x_max + $bloat}]
+set query_y_max [expr {$pin_y_max + $bloat}]
 set found 0
 foreach other $neighbours {
   foreach box [[$other getMaster] getObstructions] {
     set layer [[$box getTechLayer] getName]
     set rect [placed_box $other $box]
-    if {$layer in $layers && [overlaps $rect $qx_min $qy_min $qx_max $qy_max]} {
-      puts "probe: over pin: obstruction of [$other getName] $layer [box_text $rect]"
+    if {$layer in $layers && [overlaps $rect $query_x_min $query_y_min $query_x_max $query_y_max]} {
+      puts "probe: at pin: obstruction of [$other getName] $layer [box_text $rect]"
       incr found
     }
   }
@@ -276,8 +297,8 @@ foreach other $neighbours {
       foreach box [$mpin getGeometry] {
         set layer [[$box getTechLayer] getName]
         set rect [placed_box $other $box]
-        if {$layer in $layers && [overlaps $rect $qx_min $qy_min $qx_max $qy_max]} {
-          puts "probe: over pin: pin [$other getName]/[[$other_iterm getMTerm] getName] $layer [box_text $rect]"
+        if {$layer in $layers && [overlaps $rect $query_x_min $query_y_min $query_x_max $query_y_max]} {
+          puts "probe: at pin: pin [$other getName]/[[$other_iterm getMTerm] getName] $layer [box_text $rect]"
           incr found
         }
       }
@@ -287,8 +308,8 @@ foreach other $neighbours {
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
   set layer [[$box getTechLayer] getName]
-  if {$layer in $layers && [overlaps $box $qx_min $qy_min $qx_max $qy_max]} {
-    puts "probe: over pin: blockage $layer [box_text $box]"
+  if {$layer in $layers && [overlaps $box $query_x_min $query_y_min $query_x_max $query_y_max]} {
+    puts "probe: at pin: blockage $layer [box_text $box]"
     incr found
   }
 }
@@ -300,8 +321,8 @@ foreach other_net [$block getNets] {
           continue
         }
         set layer [[$sbox getTechLayer] getName]
-        if {$layer in $layers && [overlaps $sbox $qx_min $qy_min $qx_max $qy_max]} {
-          puts "probe: over pin: special wire [$other_net getName] $layer [box_text $sbox]"
+        if {$layer in $layers && [overlaps $sbox $query_x_min $query_y_min $query_x_max $query_y_max]} {
+          puts "probe: at pin: special wire [$other_net getName] $layer [box_text $sbox]"
           incr found
         }
       }
@@ -330,12 +351,12 @@ foreach other_net [$block getNets] {
         set layer [[$shape getTechLayer] getName]
         set label $layer
       }
-      if {$layer in $layers && [overlaps $box $qx_min $qy_min $qx_max $qy_max]} {
+      if {$layer in $layers && [overlaps $box $query_x_min $query_y_min $query_x_max $query_y_max]} {
         set owner [expr {$other_net eq $net ? "own" : "other"}]
-        puts "probe: over pin: $owner wire [$other_net getName] $label [box_text $box]"
+        puts "probe: at pin: $owner wire [$other_net getName] $label [box_text $box]"
         incr found
       }
     }
   }
 }
-puts "probe: $found shapes over the pin box on M1 to M3"
+puts "probe: $found shapes within $margin um of the pin box on M1 to M3"
