@@ -428,6 +428,31 @@ proc count_violations {report} {
   }
   return $count
 }
+# Check that every net to route has the incremental global route's guides
+set kept 0
+set open 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    incr kept
+  } elseif {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  } else {
+    incr open
+  }
+}
+puts "eco: round $round, $kept wires kept, $open nets to route"
+if {[llength $unguided]} {
+  puts "eco: error: [llength $unguided] nets have neither a wire nor guides, the first [lrange $unguided 0 4]"
+  exit 1
+}
+
+# Route in detail, once in this session. A second detailed_route in one session starts
+# from the router's state after the first, which after a stop on a pin without access
+# (DRT-1231) held 177 violations through every later call on the fifteenth run.
 set report $report_dir/$out_name.drc.rpt
 file delete -force $report
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -output_drc $report -verbose 1

@@ -40,7 +40,7 @@ proc has_load {name} {
   } else {
     return 1
   }
-  if {[llength $net] == 0} {
+  if {[llength $net] == 0 || $net eq "NULL"} {
     return 0
   }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
