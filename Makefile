@@ -254,13 +254,16 @@ $(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl f
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@rm -f $(LAYOUT_DIR)/8_eco_r*
-	@base=$(LAYOUT_DIR)/7_routed; \
-	for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	  ECO_ROUND=$$round LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$$base.odb SPEF_FILE=$$base.spef SDC_FILE=$(FUNC_SDC) \
+	@base=$(LAYOUT_DIR)/7_routed; previous=""; shortfall=""; \
+	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
+	  ECO_ROUND=$$round ECO_PREVIOUS_SHORTFALL=$$shortfall ECO_CHECK_ONLY=$$(( round > $(ECO_ROUNDS) )) \
+	    LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$$base.odb SPEF_FILE=$$base.spef SDC_FILE=$(FUNC_SDC) \
 	    $(call LAYOUT_LOGGED,8_eco_r$$round,flow/eco.tcl); \
 	  grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_r$$round.log; \
-	  status=$$(cut -d" " -f1 $(LAYOUT_DIR)/8_eco_r$$round.status) || exit 1; \
-	  if [ "$$status" = kept ]; then base=$(LAYOUT_DIR)/8_eco_r$$round; else break; fi; \
+	  read verdict shortfall < $(LAYOUT_DIR)/8_eco_r$$round.status || exit 1; \
+	  if [ "$$verdict" = no-gain ]; then base=$$previous; break; fi; \
+	  if [ "$$verdict" != repaired ]; then break; fi; \
+	  previous=$$base; base=$(LAYOUT_DIR)/8_eco_r$$round; \
 	done; \
 	echo "eco: the stage ends on $$base"; \
 	for suffix in odb def v spef; do cp $$base.$$suffix $(LAYOUT_DIR)/8_eco.$$suffix.tmp || exit 1; done; \

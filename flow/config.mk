@@ -82,9 +82,9 @@ ECO_GATE_BUFFER_LIMIT ?= 3
 ECO_GATE_SETUP_KEEP ?= 40
 # Percent of the Liberty slew and capacitance limits kept free by the ECO's repair
 ECO_SLEW_MARGIN ?= 10
-# Rounds of repair and incremental routing on the routed database, each kept only when it
-# takes the shortfall against the setup target and hold margin down by more than ECO_MIN_GAIN (ps)
-ECO_ROUNDS ?= 4
+# Rounds of repair and incremental routing on the routed database, each kept only when the
+# next session reads the shortfall against the setup target and hold margin down by more than ECO_MIN_GAIN (ps)
+ECO_ROUNDS ?= 3
 ECO_MIN_GAIN ?= 0.5
 
 # Leakage recovery after the ECO: slower flavours where setup at SS keeps its

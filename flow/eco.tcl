@@ -52,24 +52,40 @@ set handle [open $shift_list]
 set shift_misses [expr {[llength [split [string trim [read $handle]] "\n"]] - 1}]
 close $handle
 
-# Stop here when the routed database already meets both margins, in both views, and the
-# slew and capacitance limits. Hold is read with scan_en free, as it is repaired below.
+# Read the database as it stands, with hold read with scan_en free as it is repaired below
 set setup_wns [sta::worst_slack -max]
 unset_case_analysis [get_ports scan_en]
 set hold_wns [sta::worst_slack -min]
 set_case_analysis 0 [get_ports scan_en]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 puts "eco: $electrical slew and capacitance violations"
+# Stop when both targets are met in both views with no slew or capacitance miss. Otherwise
+# judge the round before on this fresh reading of its database, since the session that routed
+# it reads its own parasitics more kindly (round 1 of the seventeenth run read +5.8 ps of setup
+# there and -10.8 ps here). A round is kept when it cut the shortfall against the setup target
+# and the hold margin by more than ECO_MIN_GAIN.
+set shortfall [expr {max(0.0, $::env(ECO_SETUP_TARGET) - $setup_wns) + max(0.0, $::env(ECO_HOLD_MARGIN) - $hold_wns)}]
+set met [expr {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0
+               && $shift_misses == 0}]
+set verdict repaired
+if {$met} {
+  set verdict met
+} elseif {$::env(ECO_PREVIOUS_SHORTFALL) ne "" && $::env(ECO_PREVIOUS_SHORTFALL) - $shortfall <= $::env(ECO_MIN_GAIN)} {
+  set verdict no-gain
+} elseif {$::env(ECO_CHECK_ONLY)} {
+  set verdict checked
+}
+puts [format "eco: round %s, shortfall %.1f ps (setup %.1f ps, hold %.1f ps, %d slew and capacitance violations, %d scan-view endpoints), round before %s ps: %s" \
+  $round $shortfall $setup_wns $hold_wns $electrical $shift_misses \
+  [expr {$::env(ECO_PREVIOUS_SHORTFALL) eq "" ? "none" : $::env(ECO_PREVIOUS_SHORTFALL)}] $verdict]
 set status_file $layout_dir/$out_name.status
-file delete -force $status_file
-if {$setup_wns >= $::env(ECO_SETUP_TARGET) && $hold_wns >= $::env(ECO_HOLD_MARGIN) && $electrical == 0
-    && $shift_misses == 0} {
-  puts "eco: round $round, targets met, nothing to repair"
-  set handle [open $status_file w]
-  puts $handle "met $setup_wns $hold_wns"
-  close $handle
+set handle [open $status_file w]
+puts $handle [format "%s %.3f" $verdict $shortfall]
+close $handle
+if {$verdict ne "repaired"} {
   exit 0
 }
+file delete -force $status_file
 
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -471,27 +487,13 @@ extract_parasitics -ext_model_file [lindex $KIT_RCX_RULES 0]
 write_spef $layout_dir/$out_name.spef
 read_spef -corner ss $layout_dir/$out_name.spef
 read_spef -corner ff $layout_dir/$out_name.spef
-slack_summary "routed again, extracted"
+slack_summary "routed again, extracted, read in this session"
 step_done "extraction"
 if {$violations} {
   puts "eco: error: $violations violations are left after detailed routing; see $report"
   exit 1
 }
 
-# Keep the round when it takes the shortfall against both targets down by more than
-# ECO_MIN_GAIN; otherwise the stage goes on from the round before
-proc shortfall {setup hold} {
-  return [expr {max(0.0, $::env(ECO_SETUP_TARGET) - $setup) + max(0.0, $::env(ECO_HOLD_MARGIN) - $hold)}]
-}
-set setup_after [sta::worst_slack -max]
-unset_case_analysis [get_ports scan_en]
-set hold_after [sta::worst_slack -min]
-set_case_analysis 0 [get_ports scan_en]
-set before [shortfall $setup_wns $hold_wns]
-set after [shortfall $setup_after $hold_after]
-set gained [expr {$before - $after > $::env(ECO_MIN_GAIN)}]
-puts [format "eco: round %s, shortfall %.1f ps before and %.1f ps after (setup %.1f to %.1f ps, hold %.1f to %.1f ps), %s" \
-  $round $before $after $setup_wns $setup_after $hold_wns $hold_after [expr {$gained ? "kept" : "no gain"}]]
 set handle [open $status_file w]
-puts $handle "[expr {$gained ? "kept" : "no-gain"}] $setup_after $hold_after"
+puts $handle [format "repaired %.3f" $shortfall]
 close $handle
