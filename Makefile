@@ -248,7 +248,7 @@ export ECO_ROUNDS ECO_MIN_GAIN ECO_SETUP_MARGIN ECO_SETUP_TARGET ECO_HOLD_MARGIN
 # Timing ECO on the routed database, which copies it when both margins are met
 eco: $(LAYOUT_DIR)/8_eco.odb
 
-$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
+$(STAMP_DIR)/eco: $(LAYOUT_DIR)/7_routed.odb flow/eco.tcl flow/wire_ends.tcl flow/hold_repair.tcl flow/shift_hold_list.tcl flow/report_corner.tcl $(FUNC_SDC) $(SHIFT_SDC) $(KIT_TCL) FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) $(PLACE_SETTINGS) $(ROUTE_SETTINGS) $(ECO_SETTINGS)
 
 $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco

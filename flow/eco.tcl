@@ -3,6 +3,7 @@
 set_thread_count $::env(THREADS)
 source $::env(KIT_TCL)
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] wire_ends.tcl]
 set layout_dir $::env(LAYOUT_DIR)
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -95,291 +96,300 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics, with the wires in place. A long routed wire
-# can degrade the slew at its far loads past the limit that placement estimated.
-remove_fillers
-global_route -start_incremental
+# Repair on the extracted parasitics, with the wires in place. The resizer can stop inside a
+# round (RSZ-0074 on the seventeenth run's second round: no route tree from the global router
+# for a kept wire), and the stage then ends on the round's input.
+if {[catch {
+  remove_fillers
+  global_route -start_incremental
 
-# Gated subtrees that routing left early. The tree stage aligns each root clock gate's
-# subtree with the free-running registers on estimated wires; on the twelfth run the
-# extracted read-out subtree came out 23.5 ps early at SS, which the ro_ready paths into
-# its 512 data registers paid for, while the paths that it launched kept 187 ps. A subtree whose
-# mean arrival at SS lies more than ECO_GATE_TOLERANCE before the free-running registers'
-# gets delay buffers after its gate, one at a time, measured, up to ECO_GATE_BUFFER_LIMIT,
-# as long as the paths that it launches keep ECO_GATE_SETUP_KEEP of setup.
-proc eco_driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc eco_clock_root_of {net} {
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver [eco_driver_of $net]
-    if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  error "eco: clock net [$net getName] does not end within 100 buffers"
-}
-
-# Register clock pins of core_clk by the net at the top of their buffers, with their SS arrival
-proc eco_register_groups {} {
-  set groups {}
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  if {![dict exists $latencies core_clk]} {
-    return {}
-  }
-  dict for {pin corners} [dict get $latencies core_clk] {
-    if {[get_property [$pin instance] is_memory]} {
-      continue
-    }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    dict lappend groups [[eco_clock_root_of $net] getName] [list $pin [sta::time_sta_ui [dict get $corners ss]]]
-  }
-  return $groups
-}
-
-proc eco_mean {entries} {
-  set sum 0.0
-  foreach entry $entries {
-    set sum [expr {$sum + [lindex $entry 1]}]
-  }
-  return [expr {$sum / [llength $entries]}]
-}
-
-# Worst setup slack of the paths that a group's registers launch, from the report's end format
-proc eco_launch_slack {pins} {
-  utl::teeStringBegin
-  report_checks -path_delay max -from $pins -group_path_count 1 -endpoint_path_count 1 -format end -digits 3
-  set text [utl::teeStringEnd]
-  set worst ""
-  foreach line [split $text "\n"] {
-    if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
-      if {$worst eq "" || $slack < $worst} {
-        set worst $slack
-      }
-    }
-  }
-  return $worst
-}
-
-set gate_buffers 0
-set gate_nets {}
-set free_net [[[$block findBTerm clk] getNet] getName]
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} {
-    continue
-  }
-  for {set added 0} {$added < $::env(ECO_GATE_BUFFER_LIMIT)} {incr added} {
-    set groups [eco_register_groups]
-    set output [[[$gate findITerm GCLK] getNet] getName]
-    if {![dict exists $groups $output] || ![dict exists $groups $free_net]} {
-      break
-    }
-    set offset [expr {[eco_mean [dict get $groups $output]] - [eco_mean [dict get $groups $free_net]]}]
-    if {$offset >= -$::env(ECO_GATE_TOLERANCE)} {
-      break
-    }
-    set pins {}
-    foreach entry [dict get $groups $output] {
-      lappend pins [lindex $entry 0]
-    }
-    set launch [eco_launch_slack $pins]
-    if {$launch ne "" && $launch < $::env(ECO_GATE_SETUP_KEEP)} {
-      puts [format "eco: gate %s %.1f ps early, but its paths keep only %s ps of setup" [$gate getName] $offset $launch]
-      break
-    }
-    set box [$gate getBBox]
-    insert_buffer -buffer_cell $::env(ECO_GATE_BUFFER) -net $output \
-      -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
-      -buffer_name eco_gate_delay_$gate_buffers -net_name eco_gate_delay_$gate_buffers
-    incr gate_buffers
-    # Both nets of the new buffer are routed again below
-    set gate_net [[$gate findITerm GCLK] getNet]
-    dict set gate_nets [$gate_net getName] $gate_net
-    foreach iterm [$gate_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set out [[[$iterm getInst] findITerm Y] getNet]
-        dict set gate_nets [$out getName] $out
-      }
-    }
-    puts [format "eco: gate %s %.1f ps early on the free-running registers, launch slack %s ps, one delay buffer added" \
-      [$gate getName] $offset $launch]
-  }
-}
-dict for {name net} $gate_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: $gate_buffers delay buffers after clock gates"
-
-# Hold buffers on paths under the setup margin come out first. Hold repair judges a driver's
-# failing loads together and takes the best of their setup slacks, so a buffer meant for a
-# short path can land in front of a long one that shares the driver. On the ninth run one
-# such buffer stood on ro_ready's input buffer net, ahead of the read-out's enable tree,
-# for a hold margin on four control registers, and cost the 512 data registers 39 ps of
-# setup. The driver's net of each buffer taken out is kept free of hold buffers while hold
-# is repaired below, so that the new ones go further along, where the short paths part
-# from the long ones.
-proc hold_buffers_on_failing_paths {margin} {
-  global block
-  set found {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
-                      -endpoint_path_count 1] {
-    foreach point [get_property $path_end points] {
-      set pin [get_property $point pin]
-      if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        dict set found [$inst getName] 1
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
-set hold_buffers [hold_buffers_on_failing_paths $::env(ECO_SETUP_MARGIN)]
-set kept_nets {}
-set merged_nets {}
-if {[llength $hold_buffers]} {
-  # The driver of each buffer's input, to find the merged net afterwards
-  set drivers {}
-  foreach name $hold_buffers {
-    set net [[[$block findInst $name] findITerm A] getNet]
+  # Gated subtrees that routing left early. The tree stage aligns each root clock gate's
+  # subtree with the free-running registers on estimated wires; on the twelfth run the
+  # extracted read-out subtree came out 23.5 ps early at SS, which the ro_ready paths into
+  # its 512 data registers paid for, while the paths that it launched kept 187 ps. A subtree whose
+  # mean arrival at SS lies more than ECO_GATE_TOLERANCE before the free-running registers'
+  # gets delay buffers after its gate, one at a time, measured, up to ECO_GATE_BUFFER_LIMIT,
+  # as long as the paths that it launches keep ECO_GATE_SETUP_KEEP of setup.
+  proc eco_driver_of {net} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [lsearch -exact $hold_buffers [[$iterm getInst] getName]] < 0} {
-        lappend drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      if {[$iterm isOutputSignal]} {
+        return $iterm
       }
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        lappend drivers [list "" [$bterm getName]]
+    return NULL
+  }
+
+  proc eco_clock_root_of {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+      set driver [eco_driver_of $net]
+      if {$driver eq "NULL" || ![regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]} {
+        return $net
       }
+      set net [[[$driver getInst] findITerm A] getNet]
     }
+    error "eco: clock net [$net getName] does not end within 100 buffers"
   }
-  if {[llength [get_cells $hold_buffers]] != [llength $hold_buffers]} {
-    puts "eco: error: [llength $hold_buffers] hold buffers named, [llength [get_cells $hold_buffers]] found"
-    exit 1
-  }
-  set count_before [llength [$block getInsts]]
-  remove_buffers {*}$hold_buffers
-  set removed [expr {$count_before - [llength [$block getInsts]]}]
-  if {$removed > [llength $hold_buffers]} {
-    puts "eco: error: remove_buffers took $removed instances for [llength $hold_buffers] hold buffers"
-    exit 1
-  }
-  foreach driver $drivers {
-    lassign $driver inst_name pin_name
-    if {$inst_name eq ""} {
-      set net [[$block findBTerm $pin_name] getNet]
-    } else {
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
+
+  # Register clock pins of core_clk by the net at the top of their buffers, with their SS arrival
+  proc eco_register_groups {} {
+    set groups {}
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $latencies core_clk]} {
+      return {}
+    }
+    dict for {pin corners} [dict get $latencies core_clk] {
+      if {[get_property [$pin instance] is_memory]} {
         continue
       }
-      set net [[$inst findITerm $pin_name] getNet]
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      dict lappend groups [[eco_clock_root_of $net] getName] [list $pin [sta::time_sta_ui [dict get $corners ss]]]
     }
-    if {$net eq "NULL" || [dict exists $merged_nets [$net getName]]} {
+    return $groups
+  }
+
+  proc eco_mean {entries} {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    return [expr {$sum / [llength $entries]}]
+  }
+
+  # Worst setup slack of the paths that a group's registers launch, from the report's end format
+  proc eco_launch_slack {pins} {
+    utl::teeStringBegin
+    report_checks -path_delay max -from $pins -group_path_count 1 -endpoint_path_count 1 -format end -digits 3
+    set text [utl::teeStringEnd]
+    set worst ""
+    foreach line [split $text "\n"] {
+      if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)\s*$} $line -> slack]} {
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+    return $worst
+  }
+
+  set gate_buffers 0
+  set gate_nets {}
+  set free_net [[[$block findBTerm clk] getNet] getName]
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
       continue
     }
-    # Its wire reached only the buffer taken out: route it again with the rest
-    dict set merged_nets [$net getName] $net
+    for {set added 0} {$added < $::env(ECO_GATE_BUFFER_LIMIT)} {incr added} {
+      set groups [eco_register_groups]
+      set output [[[$gate findITerm GCLK] getNet] getName]
+      if {![dict exists $groups $output] || ![dict exists $groups $free_net]} {
+        break
+      }
+      set offset [expr {[eco_mean [dict get $groups $output]] - [eco_mean [dict get $groups $free_net]]}]
+      if {$offset >= -$::env(ECO_GATE_TOLERANCE)} {
+        break
+      }
+      set pins {}
+      foreach entry [dict get $groups $output] {
+        lappend pins [lindex $entry 0]
+      }
+      set launch [eco_launch_slack $pins]
+      if {$launch ne "" && $launch < $::env(ECO_GATE_SETUP_KEEP)} {
+        puts [format "eco: gate %s %.1f ps early, but its paths keep only %s ps of setup" [$gate getName] $offset $launch]
+        break
+      }
+      set box [$gate getBBox]
+      insert_buffer -buffer_cell $::env(ECO_GATE_BUFFER) -net $output \
+        -location [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}]] \
+        -buffer_name eco_gate_delay_$gate_buffers -net_name eco_gate_delay_$gate_buffers
+      incr gate_buffers
+      # Both nets of the new buffer are routed again below
+      set gate_net [[$gate findITerm GCLK] getNet]
+      dict set gate_nets [$gate_net getName] $gate_net
+      foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set out [[[$iterm getInst] findITerm Y] getNet]
+          dict set gate_nets [$out getName] $out
+        }
+      }
+      puts [format "eco: gate %s %.1f ps early on the free-running registers, launch slack %s ps, one delay buffer added" \
+        [$gate getName] $offset $launch]
+    }
+  }
+  dict for {name net} $gate_nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    if {![$net isDoNotTouch]} {
-      lappend kept_nets $net
-    }
   }
-}
-puts "eco: [llength $hold_buffers] hold buffers on paths under $::env(ECO_SETUP_MARGIN) ps of setup taken out, [dict size $merged_nets] nets joined, [llength $kept_nets] of them kept free of hold buffers"
-slack_summary "hold buffers taken out"
+  puts "eco: $gate_buffers delay buffers after clock gates"
 
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
-# Setup to ECO_SETUP_TARGET, above the setup margin. This session loads SS and FF together,
-# and the functional constraints count each port budget from the register nearest the mean
-# clock arrival, which sign-off chooses with one corner loaded. On the twelfth run that
-# choice read the ro_ready paths 17 to 21 ps worse at SS alone than this session did.
-repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100
-# Hold at the failing endpoints themselves, with scan_en free: a chain of delay buffers
-# straight in front of each endpoint pin under the hold margin, one buffer for each
-# ECO_HOLD_BUFFER_HOLD_DELAY of the miss, as far as that pin's setup slack covers their
-# delay (ECO_HOLD_BUFFER_DELAY each at SS) and the setup margin. Such a chain delays that
-# endpoint alone. On the twelfth run the repair below had put the buffer for the
-# read-out's control registers on the NOR gate's output, again in front of 42 enable
-# loads. Every endpoint is read before the first buffer goes in, in one search, since a new
-# buffer leaves the paths found before it invalid.
-proc endpoint_hold_buffers {hold_margin setup_margin limit} {
-  global block dbu
-  # The endpoints from the report's end format, since reading the properties of the paths
-  # that find_timing_paths returns crashed OpenROAD at this point
-  utl::teeStringBegin
-  report_checks -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1 \
-    -format end -digits 3
-  set text [utl::teeStringEnd]
-  set ends {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line \
-            -> name cell required actual hold]} {
-      continue
+  # Hold buffers on paths under the setup margin come out first. Hold repair judges a driver's
+  # failing loads together and takes the best of their setup slacks, so a buffer meant for a
+  # short path can land in front of a long one that shares the driver. On the ninth run one
+  # such buffer stood on ro_ready's input buffer net, ahead of the read-out's enable tree,
+  # for a hold margin on four control registers, and cost the 512 data registers 39 ps of
+  # setup. The driver's net of each buffer taken out is kept free of hold buffers while hold
+  # is repaired below, so that the new ones go further along, where the short paths part
+  # from the long ones.
+  proc hold_buffers_on_failing_paths {margin} {
+    global block
+    set found {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 \
+                        -endpoint_path_count 1] {
+      foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        if {[catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^hold[0-9]+$} [$inst getName]] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+          dict set found [$inst getName] 1
+        }
+      }
     }
-    if {$cell in {input output}} {
-      continue
+    return [dict keys $found]
+  }
+
+  set hold_buffers [hold_buffers_on_failing_paths $::env(ECO_SETUP_MARGIN)]
+  set kept_nets {}
+  set merged_nets {}
+  if {[llength $hold_buffers]} {
+    # The driver of each buffer's input, to find the merged net afterwards
+    set drivers {}
+    foreach name $hold_buffers {
+      set net [[[$block findInst $name] findITerm A] getNet]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $hold_buffers [[$iterm getInst] getName]] < 0} {
+          lappend drivers [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend drivers [list "" [$bterm getName]]
+        }
+      }
     }
-    set pin [get_pins $name]
-    if {[llength $pin] != 1 || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
-      puts "eco: error: no single pin $name in the hold report"
+    if {[llength [get_cells $hold_buffers]] != [llength $hold_buffers]} {
+      puts "eco: error: [llength $hold_buffers] hold buffers named, [llength [get_cells $hold_buffers]] found"
       exit 1
     }
-    set buffers [expr {min($limit, int(ceil(($hold_margin - $hold) / $::env(ECO_HOLD_BUFFER_HOLD_DELAY))))}]
-    set setup [get_property $pin slack_max]
-    if {[string is double -strict $setup]} {
-      set buffers [expr {min($buffers, int(floor(($setup - $setup_margin) / $::env(ECO_HOLD_BUFFER_DELAY))))}]
+    set count_before [llength [$block getInsts]]
+    remove_buffers {*}$hold_buffers
+    set removed [expr {$count_before - [llength [$block getInsts]]}]
+    if {$removed > [llength $hold_buffers]} {
+      puts "eco: error: remove_buffers took $removed instances for [llength $hold_buffers] hold buffers"
+      exit 1
     }
-    if {$buffers < 1} {
-      continue
+    foreach driver $drivers {
+      lassign $driver inst_name pin_name
+      if {$inst_name eq ""} {
+        set net [[$block findBTerm $pin_name] getNet]
+      } else {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+      }
+      if {$net eq "NULL" || [dict exists $merged_nets [$net getName]]} {
+        continue
+      }
+      # Its wire reached only the buffer taken out: route it again with the rest
+      dict set merged_nets [$net getName] $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![$net isDoNotTouch]} {
+        lappend kept_nets $net
+      }
     }
-    set box [[$iterm getInst] getBBox]
-    lappend ends [list $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $buffers]
   }
-  set count 0
-  foreach end $ends {
-    lassign $end name x y buffers
-    for {set index 0} {$index < $buffers} {incr index} {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $name] -location [list $x $y] \
-        -buffer_name eco_hold_$count -net_name eco_hold_$count
-      incr count
-    }
-  }
-  puts "eco: [llength $ends] endpoints under $hold_margin ps of hold given $count delay buffers"
-  return $count
-}
-unset_case_analysis [get_ports scan_en]
-endpoint_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN)
-set_case_analysis 0 [get_ports scan_en]
-slack_summary "endpoint hold buffers"
-# The same at the endpoints that the scan mode's view lists
-shift_view_hold_buffers $shift_list $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN) \
-  $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_BUFFER_HOLD_DELAY) $::env(ECO_HOLD_BUFFER_DELAY) eco_shift_hold
-slack_summary "endpoint hold buffers in the scan view"
+  puts "eco: [llength $hold_buffers] hold buffers on paths under $::env(ECO_SETUP_MARGIN) ps of setup taken out, [dict size $merged_nets] nets joined, [llength $kept_nets] of them kept free of hold buffers"
+  slack_summary "hold buffers taken out"
 
-foreach net $kept_nets {
-  $net setDoNotTouch 1
-}
-hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
-foreach net $kept_nets {
-  $net setDoNotTouch 0
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  # Setup to ECO_SETUP_TARGET, above the setup margin. This session loads SS and FF together,
+  # and the functional constraints count each port budget from the register nearest the mean
+  # clock arrival, which sign-off chooses with one corner loaded. On the twelfth run that
+  # choice read the ro_ready paths 17 to 21 ps worse at SS alone than this session did.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_TARGET) -repair_tns 100
+  # Hold at the failing endpoints themselves, with scan_en free: a chain of delay buffers
+  # straight in front of each endpoint pin under the hold margin, one buffer for each
+  # ECO_HOLD_BUFFER_HOLD_DELAY of the miss, as far as that pin's setup slack covers their
+  # delay (ECO_HOLD_BUFFER_DELAY each at SS) and the setup margin. Such a chain delays that
+  # endpoint alone. On the twelfth run the repair below had put the buffer for the
+  # read-out's control registers on the NOR gate's output, again in front of 42 enable
+  # loads. Every endpoint is read before the first buffer goes in, in one search, since a new
+  # buffer leaves the paths found before it invalid.
+  proc endpoint_hold_buffers {hold_margin setup_margin limit} {
+    global block dbu
+    # The endpoints from the report's end format, since reading the properties of the paths
+    # that find_timing_paths returns crashed OpenROAD at this point
+    utl::teeStringBegin
+    report_checks -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1 \
+      -format end -digits 3
+    set text [utl::teeStringEnd]
+    set ends {}
+    foreach line [split $text "\n"] {
+      if {![regexp {^(\S+) \((\S+)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line \
+              -> name cell required actual hold]} {
+        continue
+      }
+      if {$cell in {input output}} {
+        continue
+      }
+      set pin [get_pins $name]
+      if {[llength $pin] != 1 || [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "NULL"} {
+        puts "eco: error: no single pin $name in the hold report"
+        exit 1
+      }
+      set buffers [expr {min($limit, int(ceil(($hold_margin - $hold) / $::env(ECO_HOLD_BUFFER_HOLD_DELAY))))}]
+      set setup [get_property $pin slack_max]
+      if {[string is double -strict $setup]} {
+        set buffers [expr {min($buffers, int(floor(($setup - $setup_margin) / $::env(ECO_HOLD_BUFFER_DELAY))))}]
+      }
+      if {$buffers < 1} {
+        continue
+      }
+      set box [[$iterm getInst] getBBox]
+      lappend ends [list $name [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] $buffers]
+    }
+    set count 0
+    foreach end $ends {
+      lassign $end name x y buffers
+      for {set index 0} {$index < $buffers} {incr index} {
+        insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins [list $name] -location [list $x $y] \
+          -buffer_name eco_hold_$count -net_name eco_hold_$count
+        incr count
+      }
+    }
+    puts "eco: [llength $ends] endpoints under $hold_margin ps of hold given $count delay buffers"
+    return $count
+  }
+  unset_case_analysis [get_ports scan_en]
+  endpoint_hold_buffers $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN)
+  set_case_analysis 0 [get_ports scan_en]
+  slack_summary "endpoint hold buffers"
+  # The same at the endpoints that the scan mode's view lists
+  shift_view_hold_buffers $shift_list $::env(ECO_HOLD_MARGIN) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_CHAIN) \
+    $::env(ECO_HOLD_BUFFER) $::env(ECO_HOLD_BUFFER_HOLD_DELAY) $::env(ECO_HOLD_BUFFER_DELAY) eco_shift_hold
+  slack_summary "endpoint hold buffers in the scan view"
+
+  foreach net $kept_nets {
+    $net setDoNotTouch 1
+  }
+  hold_repair_off_ports -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
+  foreach net $kept_nets {
+    $net setDoNotTouch 0
+  }
+} message]} {
+  puts "eco: round $round, repair stopped ($message); the stage ends on this round's input database"
+  set handle [open $status_file w]
+  puts $handle [format "stopped %.3f" $shortfall]
+  close $handle
+  exit 0
 }
 
 # Keep the untouched cells where they are while the new and resized ones are legalized
@@ -416,6 +426,12 @@ foreach inst $changed {
     }
   }
 }
+# Take off too each kept wire that ends on a pin away from the pin's access points
+set off_access [wire_ends_off_access $block]
+foreach net $off_access {
+  dict set rerouted [$net getName] $net
+}
+puts "eco: round $round, [llength $off_access] nets with a wire end on a pin away from its access points routed again"
 dict for {name net} $rerouted {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
