@@ -256,11 +256,18 @@ $(LAYOUT_DIR)/8_eco.odb: $(STAMP_DIR)/eco
 	@rm -f $(LAYOUT_DIR)/8_eco_r*
 	@base=$(LAYOUT_DIR)/7_routed; previous=""; shortfall=""; \
 	for round in $$(seq 1 $$(( $(ECO_ROUNDS) + 1 ))); do \
-	  ECO_ROUND=$$round ECO_PREVIOUS_SHORTFALL=$$shortfall ECO_CHECK_ONLY=$$(( round > $(ECO_ROUNDS) )) \
-	    LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$$base.odb SPEF_FILE=$$base.spef SDC_FILE=$(FUNC_SDC) \
-	    $(call LAYOUT_LOGGED,8_eco_r$$round,flow/eco.tcl); \
-	  grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_r$$round.log; \
-	  read verdict shortfall < $(LAYOUT_DIR)/8_eco_r$$round.status || exit 1; \
+	  previous_shortfall=$$shortfall; taken_off=""; \
+	  for attempt in 1 2 3 4 5 6; do \
+	    ECO_ROUND=$$round ECO_PREVIOUS_SHORTFALL=$$previous_shortfall ECO_CHECK_ONLY=$$(( round > $(ECO_ROUNDS) )) \
+	      ECO_TAKE_OFF_NETS="$$taken_off" LAYOUT_DIR=$(LAYOUT_DIR) IN_DB=$$base.odb SPEF_FILE=$$base.spef SDC_FILE=$(FUNC_SDC) \
+	      $(call LAYOUT_LOGGED,8_eco_r$$round.$$attempt,flow/eco.tcl); \
+	    grep "^eco:" $(LAYOUT_DIR)/logs/8_eco_r$$round.$$attempt.log; \
+	    read verdict shortfall < $(LAYOUT_DIR)/8_eco_r$$round.status || exit 1; \
+	    net=$$(sed -n "s/.*RSZ-0074\] Failed to build tree from global routes for pin '[^']*' and net '\([^']*\)'.*/\1/p" \
+	      $(LAYOUT_DIR)/logs/8_eco_r$$round.$$attempt.log | tail -n 1); \
+	    if [ "$$verdict" != stopped ] || [ -z "$$net" ]; then break; fi; \
+	    echo "eco: round $$round tried again with the wire of $$net taken off"; taken_off="$$taken_off $$net"; \
+	  done; \
 	  if [ "$$verdict" = no-gain ]; then base=$$previous; break; fi; \
 	  if [ "$$verdict" != repaired ]; then break; fi; \
 	  previous=$$base; base=$(LAYOUT_DIR)/8_eco_r$$round; \

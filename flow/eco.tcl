@@ -96,12 +96,32 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair on the extracted parasitics, with the wires in place. The resizer can stop inside a
-# round (RSZ-0074 on the seventeenth run's second round: no route tree from the global router
-# for a kept wire), and the stage then ends on the round's input.
+# Repair on the extracted parasitics, with the wires in place. The resizer can stop when the
+# global router gives it no route tree for a kept wire (RSZ-0074 on net9928 in the seventeenth
+# run's second round). The round is then tried again with that wire taken off (see the Makefile).
 if {[catch {
   remove_fillers
   global_route -start_incremental
+
+  # Take off the wires of the nets whose route the resizer could not rebuild in an earlier try
+  # of this round, so that the global router routes them again
+  set taken_off {}
+  foreach name [split [string trim $::env(ECO_TAKE_OFF_NETS)]] {
+    if {$name eq ""} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      puts "eco: error: no wire on net $name to take off"
+      exit 1
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set taken_off [$net getName] $net
+  }
+  puts "eco: round $round, [dict size $taken_off] wires taken off for the resizer"
 
   # Gated subtrees that routing left early. The tree stage aligns each root clock gate's
   # subtree with the free-running registers on estimated wires; on the twelfth run the
@@ -426,6 +446,10 @@ foreach inst $changed {
     }
   }
 }
+dict for {name net} $taken_off {
+  dict set rerouted $name $net
+}
+
 # Take off too each kept wire that ends on a pin away from the pin's access points
 set off_access [wire_ends_off_access $block]
 foreach net $off_access {
