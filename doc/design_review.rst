@@ -7,9 +7,10 @@ plan now carries, and the test or run that covers it. Rows R1 to R10 come
 from the first review, rows S1 to S3 from a second reading of the plan,
 row S4 from the same reading of the change that the idle power
 estimate of the placed trial netlist called for, row S5 from the
-idle power of the routed block at SS, and rows S6 and S7 from a reading
+idle power of the routed block at SS, rows S6 and S7 from a reading
 of the scan constraints of release 1.0 against the scan use that the
-integration notes give the tester.
+integration notes give the tester, and rows S8 to S14 from the causes
+found behind release 1.1's ECO and routing (run record of release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,82 @@ integration notes give the tester.
      - Sign-off ``slack`` in ``shift`` at FF on the release 1.1 run (the
        sixteenth run: +4.4 ps at worst, capture core to config +41.8 ps);
        ``make own-scan-report`` (capture classes).
+   * - S8
+     - The scan-enable stage named each tree buffer's output net after the
+       buffer. A SPEF reader takes ``name:node`` for an instance pin when
+       a net and an instance share a name, so every stage report from the
+       routing stage on timed the tree's 586 nets without parasitics, up
+       to the final step's rename.
+     - Medium
+     - The nets are named ``scan_en_net_*``, and the stage fails on any net
+       named like an instance. Each stage report fails when a driver with
+       loads has no parasitics or only part of them.
+     - The stage reports of the release 1.2 run (``spef_*`` lines); the
+       check failed on release 1.1's ECO database (586 partly annotated
+       drivers) and passed on its final database.
+   * - S9
+     - Repair at global route kept 25 ps of hold margin on estimated wires
+       and buffered the scan view, estimated from placement, to the same
+       margin. On release 1.1 that put in 10,641 buffers at endpoints that
+       met hold (9,405 and 1,236), and the final database held 13,480 hold
+       buffers among 79,040 cells.
+     - Medium
+     - Global route keeps the clock-tree stage's 10 ps and reads no scan
+       view. The ECO repairs hold in both views on extracted wires.
+     - ``build/layout/reports/hold_buffers.rpt`` (hold buffers by stage and
+       view), sign-off hold at every corner on the release 1.2 run.
+   * - S10
+     - The ECO routed the whole block again after its repair, which cost
+       14 to 21 ps of setup that nothing repaired, because routing inside
+       its session had stopped on a pin without an access point
+       (DRT-1231) and then held 177 violations. The stop came from a kept
+       wire that the routing stage had split, on the pin, exactly at the
+       edge between two of the router's workers; the 177 from a second
+       router call in the session, which starts from the first call's
+       state.
+     - High
+     - The ECO repairs in rounds after the last route, each in a session
+       of its own with one router call. A round takes off the wires of
+       the nets it changed and of every kept wire that ends on a pin away
+       from the pin's access points, and routes only those.
+     - The ECO's round figures on the release 1.2 run; the fifteenth
+       run's ECO database routed with the split wire taken off (0
+       violations).
+   * - S11
+     - The session that routes an ECO round read its new parasitics
+       16.6 ps of setup more kindly than a new session read the same files
+       (seventeenth run), so the stage would judge a round on figures that
+       sign-off does not see.
+     - Medium
+     - Each round is judged in the next round's new session, and a last
+       session only reads the final round.
+     - The ECO's round figures on the release 1.2 run.
+   * - S12
+     - Setup repair in an ECO round can stop with RSZ-0074 when the global
+       router gives it no route tree for a kept wire (``net9928`` on the
+       seventeenth run), which would end the stage.
+     - Medium
+     - The round is tried again with that net's wire taken off after the
+       incremental global route starts. The cause inside the global
+       router is not known.
+     - The ECO's logs on the release 1.2 run.
+   * - S13
+     - Placement's repair left the read-out enable behind ``ro_ready`` as a
+       chain of four buffers, so the worst 100 paths at SS after routing
+       all ran from ``ro_ready`` into the read-out data registers
+       (-39.1 ps on release 1.1 before the ECO).
+     - Medium
+     - At global route, the enable networks on the worst 100 setup paths
+       are rebuilt as trees planned from their load count and placement,
+       and a plan is kept only where it gains.
+     - The routing stage's log on the release 1.2 run.
+   * - S14
+     - The fifteenth and sixteenth runs routed differently from the same
+       stage inputs. Detailed routing repeats byte for byte from one
+       database; the clock-tree stage gave one hold buffer another
+       orientation on the fifteenth run, once in four runs from an
+       identical input.
+     - Low
+     - None in the flow. The run record gives the evidence and what the
+       flow pins.
+     - ``runs/excerpts/route_repeat.txt``.

@@ -686,89 +686,91 @@ Routing and ECO
 ~~~~~~~~~~~~~~~
 
 Global routing reserves a quarter of each layer's tracks
-(``ROUTE_LAYER_ADJUSTMENT`` 0.25) and repair there keeps 20% of the
-Liberty slew and capacitance limits free, 10 ps of setup margin and
-25 ps of hold margin, because detailed routing moves the slack of short
-paths by a few picoseconds either way and does not repeat exactly from
-one run to the next. Detailed routing then runs with the router's
-default settings.
+(``ROUTE_LAYER_ADJUSTMENT`` 0.25). Right after it, the enable networks
+on the worst 100 setup paths at SS are rebuilt as planned trees
+(``flow/enable_tree.tcl``). A network qualifies when it has more than 8
+loads below the resizer's buffers, reaches at least 8 registers' D logic
+within two gates, and at least half of its loads are AND, OR, AO, OA or
+clock-gate pins. Its repair buffers are taken out, the loads are cut
+into clusters of at most 24 along the longer side, and each cluster gets
+the smallest buffer whose input capacitance times 20 covers its load,
+with at most 8 buffers on each upper level. The plan is timed on the
+global route's parasitics and kept only when it gains more than 1 ps.
+On the release 1.1 tree database this rebuilt the read-out enable behind
+``ro_ready`` (1,025 loads, 50 buffers in place of a chain of four, about
+122 ps from the NOR gate to the data registers' logic at SS against
+236 ps) and left the credit-return network as it was, since both plans
+made it slower.
 
-The ECO stage (``flow/eco.tcl``) reads the routed database with its
-extracted parasitics at SS and FF and repairs hold with ``scan_en``
-free of its case analysis, so that the shift paths into the scan inputs
-are timed as well as the functional ones. It first repairs slew and
-capacitance with 10% of the Liberty limits kept free
-(``ECO_SLEW_MARGIN``), because a routed wire can slow the edge at its far
-loads past what the estimate at global route showed (341 ps against the
-limit of 320 ps on one net of the sixth run). It then repairs setup
-to 30 ps at SS (``ECO_SETUP_TARGET``), takes hold buffers off paths under
-10 ps (``ECO_SETUP_MARGIN``), and repairs hold to a margin of 5 ps
-(``ECO_HOLD_MARGIN``). The 30 ps covers the port budgets: the functional
-constraints count each from the register nearest the mean clock
-arrival, which depends on the corners loaded. The ECO's session loads SS
-and FF together, and sign-off one corner at a time; on the twelfth run
-the flow's own report at SS alone read the ``ro_ready`` paths -17.1 ps
-where the ECO's session read +1.0 ps. The setup margin was 0 up to the eighth run,
-whose routed database the ECO left 43 ps short; with 10 ps the ECO
-leaves room for the flow-to-sign-off difference, and the leakage step's
-floor above zero. New and resized cells are legalized with the
-others locked, and the touched nets are routed again until the router
-reports no violation.
+Repair at global route then keeps 20% of the Liberty slew and
+capacitance limits free, 10 ps of setup margin and 10 ps of hold margin
+in ``func`` with ``scan_en`` free. The hold margin was 25 ps on releases
+1.0 and 1.1, where it put 9,828 hold buffers in at global route and a
+further 1,236 at the scan view on wires estimated from placement, none
+of them on a failing endpoint. Hold that routing moves is now repaired
+on extracted wires by the ECO, and the scan view is read there only.
+Detailed routing runs with the router's default settings, once, on the
+whole block.
 
-The ECO first measures each root clock gate's subtree on the extracted
-parasitics. The tree stage aligns the subtrees on estimated wires, and on
-the twelfth run the routed read-out subtree came out 23.5 ps before the
-free-running registers at SS; the ``ro_ready`` paths into its 512 data
-registers paid for that, while the paths that it launched kept 187 ps. A
-subtree whose mean arrival at SS lies more than 8 ps before the
-free-running registers' (``ECO_GATE_TOLERANCE``) gets ``BUFx4`` delay
-buffers after its gate, one at a time and measured, up to three, as long
-as the paths that it launches keep 40 ps of setup
-(``ECO_GATE_SETUP_KEEP``). The gate's nets are then routed again with the
-rest.
+The ECO stage (``flow/eco.tcl``) works in rounds, each in a session of
+its own, on the routed database and its extracted parasitics at SS and
+FF. A round first reads the scan mode's view in a separate session, and
+ends at once, keeping the database as it is, when setup is at least
+30 ps (``ECO_SETUP_TARGET``), hold at least 7 ps in both views
+(``ECO_HOLD_MARGIN``), and no slew or capacitance limit is missed.
+Otherwise it repairs, in this order:
 
-Before that repair, the ECO takes out every hold buffer that stands on a
-path under the setup margin, and keeps the net of each such buffer's
-driver free of hold buffers while hold is repaired again. Hold repair
-judges a driver's failing loads together, with the best of their setup
-slacks, so a buffer meant for a short path can land in front of a long
-one that shares the driver. On the ninth and later runs one buffer for
-the hold margin of four read-out control registers (``output_valid``,
-``taken``, ``ro_last``, ``popped``) stood on ``ro_ready``'s input buffer
-net, in front of the NOR gate that heads the enable tree of the 512
-read-out data registers, and cost those paths 39 ps at SS. With the net
-kept free, the new buffers go where the short paths part from the long
-ones. On the eighth run's routed database this took out three buffers,
-and repair then read +11.8 ps of setup and +5.4 ps of hold before the
-nets were routed again.
+#. delay buffers after a root clock gate whose subtree routing left more
+   than 8 ps early at SS (``ECO_GATE_TOLERANCE``), one at a time and
+   measured, up to three, while the paths that it launches keep 40 ps
+   of setup (``ECO_GATE_SETUP_KEEP``);
+#. hold buffers that stand on a path under 10 ps of setup
+   (``ECO_SETUP_MARGIN``) are taken out, and the net of each such
+   buffer's driver is kept free of hold buffers for the rest of the
+   round;
+#. slew and capacitance with 10% of the Liberty limits kept free
+   (``ECO_SLEW_MARGIN``), then setup to ``ECO_SETUP_TARGET``;
+#. a chain of ``BUFx2`` delay buffers in front of each endpoint under
+   the hold margin, first in ``func`` with ``scan_en`` free, then at the
+   endpoints that the scan view lists, one buffer for each 8 ps of the
+   miss, at most ten, and only as many as the pin's setup slack covers
+   at 25 ps each above the setup margin;
+#. the general hold repair, with the input ports' nets left alone.
 
-The general hold repair still judges loads together, and on the twelfth
-run it put the buffer for those control registers on the NOR gate's
-output, ahead of 42 enable loads, so that sign-off read -11.7 ps on
-``ro_ready``. Before the general repair, each endpoint under the hold
-margin (``scan_en`` free) therefore gets a chain of ``BUFx2`` delay
-buffers straight in front of its pin (``ECO_HOLD_BUFFER``): one for each
-8 ps of the miss (``ECO_HOLD_BUFFER_HOLD_DELAY``, the hold one gives at
-FF), at most ten (``ECO_HOLD_CHAIN``), and only as many as the pin's
-setup slack covers at 25 ps each (``ECO_HOLD_BUFFER_DELAY``) above the
-setup margin. Such a chain delays its own endpoint alone. The endpoints
-are read from ``report_checks -format end``, because reading the
-properties of the paths that ``find_timing_paths`` returned crashed
-OpenROAD at that point. On the twelfth run's routed database this gave
-15 endpoints 112 buffers, 14 of them scan-enable pins that the
-``scan_en`` port drives directly, and read +16.5 ps of setup and +8.8 ps
-of hold before the nets were routed again. The general repair that
-follows found nothing left.
+New and resized cells are then legalized with every other cell locked.
+The wires of every net of a new or resized cell, and of each net that
+lost a hold buffer or gained a gate delay buffer, are taken off, and
+only those nets are routed again: ``global_route -start_incremental``
+and ``-end_incremental`` around the edits, fill, then one
+``detailed_route`` call. Every other wire stays. The round checks that
+each net without a wire has guides, extracts the block again and logs
+its figures. A round is kept when it cuts the shortfall against the
+setup target and the hold margin by more than 0.5 ps
+(``ECO_MIN_GAIN``). The stage stops after four rounds
+(``ECO_ROUNDS``), at the first round that finds nothing to repair, or at
+the first that gains too little, whose database is then dropped. The
+last kept round's database, which no later step routes again, goes to
+the leakage step.
 
-The hold margin is derived from two readings of the same database. On
-the clean rebuild of the RTL freeze, the ECO's hold reading equalled
-sign-off's worse mode within 0.1 ps at SS, TT and FF. The leakage step
-below moved a hold path by 0.3 ps through the smaller input pins of the
-slower flavour. The 5 ps covers both with room for the rerouted nets,
-and costs about 15 hold buffers on that database, against 33 for 10 ps.
-The readings of each mode alone differ more, because the functional
-constraints hold ``scan_en`` low and the shift constraints hold it high,
-so each leaves one set of paths out (``scripts/timing_compare.py``).
+The setup target covers the port budgets. The functional constraints
+count each from the register nearest the mean clock arrival, which
+depends on the corners loaded. The ECO's session loads SS and FF
+together, and sign-off one corner at a time, so the two read the
+``ro_ready`` paths differently (by 17 to 21 ps on the twelfth run).
+
+Each round calls the router once. A second ``detailed_route`` in one
+session starts from the router's state after the first, and after a stop
+on a pin without an access point (DRT-1231) that state held 177
+violations through every later call in the session on the fifteenth
+run. A stop therefore ends the stage.
+
+The ECO's hold chains keep their endpoint's own delay apart from the
+other loads of its driver. Hold repair judges a driver's failing loads
+together, with the best of their setup slacks, so a buffer meant for a
+short path can land in front of a long one that shares the driver (on
+the twelfth run, the buffer for four read-out control registers went on
+the NOR gate ahead of 42 enable loads and cost ``ro_ready`` 11.7 ps at
+sign-off).
 
 Leakage recovery
 ~~~~~~~~~~~~~~~~

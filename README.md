@@ -23,7 +23,9 @@ The limits are those of the locked limits file as it now stands: power and stati
 
 **Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release 1.0 run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. `signoff run --release` on the same build ended `SIGNOFF PASS wetzlar_hist: 29 passed`. The run record is `runs/release_run.rst`.
 
-**Open, and what the runs did not cover.**
+**Flow after release 1.1 (release 1.2 candidate `9eec2ab`, no clean run yet).** The flow now closes on the final wires: the ECO repairs in rounds after the last route, each in a session of its own, takes off only the wires of the nets it changed (and of any kept wire that ends on a pin away from its access points, the cause of the DRT-1231 stop on the fifteenth run), routes those nets incrementally, and stops when its targets are met or a round gains nothing (`flow/eco.tcl`). Global route keeps 10 ps of hold margin and no longer buffers the placement-estimated scan view, the enable networks on the worst 100 setup paths are rebuilt as planned trees at global route (`flow/enable_tree.tcl`), the scan-enable tree's nets are named apart from their buffers, and every stage report fails on nets that the SPEF leaves unannotated. The figures below are still those of release 1.1 until the clean run of the candidate is recorded; the causes and the development runs are in `runs/release_1_2.rst` once that run is recorded.
+
+**Open, and what the runs did not cover.** The first four items describe the release 1.1 flow; the flow after it addresses them.
 
 - The ECO's detailed routing inside its own session stopped on a pin without an access point (`g_chan[2].u_chan.u_queue.entry[69]_reg/SE`) on the fourteenth and fifteenth runs, and then held 177 violations; the cause was not found. The ECO now routes the whole block from a new global route in a session of its own, after its hold repair. On the sixteenth run that left hold at +2.1 ps at FF in the flow's view after the ECO (+4.4 ps after the leakage step and at sign-off).
 - Routing the whole block again after the ECO's repair costs setup that the ECO cannot see, since it repairs with the earlier route's wires: 21.1 ps at SS on the sixteenth run (from +31.8 to +10.7 ps) and 14.4 ps on the fifteenth. No setup repair follows that route.
@@ -81,7 +83,7 @@ command. `rumur` (Debian package) is needed for
 | `make test` | What CI runs: the sign-off function checks, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
 | `make synth` | Synthesis and the cell count by unit |
 | `make place` | Scan flop swap, floorplan, power grid, placement and reports |
-| `make gds` | Scan stitching, the planned scan-enable tree, clock trees, routing, extraction, the timing ECO stage (routed in a session of its own), the leakage step, the final names and the GDS |
+| `make gds` | Scan stitching, the planned scan-enable tree, clock trees, routing with planned enable trees, extraction, the timing ECO in rounds (each routed incrementally in a session of its own), the leakage step, the final names and the GDS |
 | `make views` | The hand-off views of a routed run (LEF, early and late Liberty for each mode and corner, netlists with and without supplies, SPEF, GDS, self-contained SDCs, pin order) and their check; `make views-selftest` breaks each view |
 | `make signoff` | Everything to the GDS, then `signoff run` and the project's own checks |
 | `make own-checks-selftest` | The project's own checks on bad inputs, each of which must fail |
