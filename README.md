@@ -23,7 +23,7 @@ The limits are those of the locked limits file as it now stands: power and stati
 
 **Release 1.0: `SIGNOFF PASS`.** The thirteenth run is the release 1.0 run. `make signoff THREADS=8` in a clean checkout of `2930ec1` with an empty build folder ran straight through to the GDS in about 2 hours 35 minutes and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed. `signoff run --release` on the same build ended `SIGNOFF PASS wetzlar_hist: 29 passed`. The run record is `runs/release_run.rst`.
 
-**Flow after release 1.1 (release 1.2 candidate `9eec2ab`, no clean run yet).** The flow now closes on the final wires: the ECO repairs in rounds after the last route, each in a session of its own, takes off only the wires of the nets it changed (and of any kept wire that ends on a pin away from its access points, the cause of the DRT-1231 stop on the fifteenth run), routes those nets incrementally, and stops when its targets are met or a round gains nothing (`flow/eco.tcl`). Global route keeps 10 ps of hold margin and no longer buffers the placement-estimated scan view, the enable networks on the worst 100 setup paths are rebuilt as planned trees at global route (`flow/enable_tree.tcl`), the scan-enable tree's nets are named apart from their buffers, and every stage report fails on nets that the SPEF leaves unannotated. The figures below are still those of release 1.1 until the clean run of the candidate is recorded; the causes and the development runs are in `runs/release_1_2.rst` once that run is recorded.
+**Flow after release 1.1 (release 1.2 candidate `9eec2ab`, no clean run yet).** The flow now closes on the final wires: the ECO repairs in rounds after the last route, each in a session of its own, takes off only the wires of the nets it changed (and of any kept wire that ends on a pin away from its access points, the cause of the DRT-1231 stop on the fifteenth run), routes those nets incrementally, and stops when its targets are met or a round gains nothing (`flow/eco.tcl`). Global route keeps 10 ps of hold margin and no longer buffers the placement-estimated scan view, the enable networks on the worst 100 setup paths are rebuilt as planned trees at global route (`flow/enable_tree.tcl`), the scan-enable tree's nets are named apart from their buffers, and every stage report fails on nets that the SPEF leaves unannotated. The figures below are still those of release 1.1 until the clean run of the candidate is recorded; the causes found are in `runs/release_1_2.rst`.
 
 **Open, and what the runs did not cover.** The first four items describe the release 1.1 flow; the flow after it addresses them.
 
