@@ -6,6 +6,40 @@ block is one flat hard macro with twenty register-file macros inside. The
 ports and registers are described in the interface document, and the
 internal structure in the plan.
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout of the twentieth run (``build/run20``). Its
+RTL, constraints, views and interface are those of release 1.1; the
+flow closes on the final wires. The ECO repairs in rounds after the last
+route and routes only the nets it changed, global route keeps less hold
+margin, and the read-out enable is a planned tree (run record of release
+1.2). ``make signoff THREADS=8`` ran in a clean checkout of ``9eec2ab``
+with an empty build folder. The checkout was moved to ``92c7714`` during
+the ECO stage, before the sign-off step read anything that changed;
+``92c7714`` changes no stage input and renews the recorded sign-off
+figures. The run ended ``SIGNOFF PASS`` with 28 checks passed, and
+every own check passed. ``signoff run --release`` on the same build,
+from this repository at ``92c7714``, ended ``SIGNOFF PASS`` with
+29 checks passed, the comparison with the locked limits and the
+locked testbench among them. The hand-off views were written from that
+build with ``make views``, and every view passed its check (1,119 s).
+``make views-selftest`` saw 21 of its 22 broken views fail (161 s). The
+truncated late model was caught as well, but with another message than
+the self-test expects, so the target failed (see the run record).
+
+For you, 1.2 differs from 1.1 in its figures only:
+
+================================= ============ ============
+Figure                            Release 1.1  Release 1.2
+================================= ============ ============
+Setup at SS, ``func``             +9.9 ps      +30.0 ps
+Hold, worst corner (FF)           +4.4 ps      +7.1 ps
+Standard cells                    79,040       68,472
+Power at SS                       150.1 mW     149.7 mW
+``scan_en`` setup / hold at SS    399 / 39 ps  432 / 12 ps
+================================= ============ ============
+
 Release 1.1
 -----------
 
@@ -42,12 +76,14 @@ What the releases do not cover:
 * The register-file macros have a typical view only. Macro timing at SS
   and FF and the macro power are estimates (see Register-file timing and
   power).
-* Sign-off's DRC ran on a sample of the die's windows: on release 1.1,
+* Sign-off's DRC ran on a sample of the die's windows: on release 1.2,
+  59 of 294 over the three full runs, all clean; on release 1.1,
   225 of 294 over fifteen runs (twelve further
   seeds), all clean; on 1.0, 218 of 294 over twelve runs (ten further
   seeds), all clean.
 * Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF). On
-  release 1.1 they are 9.9 ps and 4.4 ps.
+  release 1.1 they are 9.9 ps and 4.4 ps, on release 1.2 30.0 ps and
+  7.1 ps.
 
 Clocks
 ------
@@ -133,15 +169,15 @@ the scan clock's 10 ns period, with ``test_mode`` held high and
   port registers: it may change from that edge on, and must be settled
   4 ns after it. The ``shift`` timing models give the
   requirement at the block pin against the rising edge of ``clk``
-  (release 1.1, the worse of a rising and a falling ``scan_en``):
+  (the worse of a rising and a falling ``scan_en``):
 
-  ======= ============ ============
-  Corner  Setup (ps)   Hold (ps)
-  ======= ============ ============
-  SS      399          39
-  TT      283          30
-  FF      217          29
-  ======= ============ ============
+  ======= =============== =============== =============== ===============
+  Corner  Setup, 1.2 (ps) Hold, 1.2 (ps)  Setup, 1.1 (ps) Hold, 1.1 (ps)
+  ======= =============== =============== =============== ===============
+  SS      432             12              399             39
+  TT      314             1               283             30
+  FF      248             1               217             29
+  ======= =============== =============== =============== ===============
 
   The hold is positive because ``clk`` reaches some registers later
   through the block's clock tree than ``scan_en`` reaches their SE pins
@@ -175,19 +211,19 @@ activity that the specification states, so it is an estimate.
 =============================== ========== ==========
 Figure                          SS         TT
 =============================== ========== ==========
-Standard cells, full load       21.83 mW   26.43 mW
-Standard cells, idle            2.82 mW    2.81 mW
-Idle over full load             12.9%      10.6%
+Standard cells, full load       21.38 mW   25.84 mW
+Standard cells, idle            2.80 mW    2.78 mW
+Idle over full load             13.1%      10.8%
 Macros, full load               128.3 mW   \-
-Whole block, full load          150.1 mW   \-
+Whole block, full load          149.7 mW   \-
 =============================== ========== ==========
 
-At SS the standard cells draw 7.78 mW in the clock
-network, 8.57 mW in the registers and
-5.48 mW in the logic at full load. Leakage
-is 3.07 mW in all, macros included. The block
-figures at SS are sign-off's and the standard-cell figures the idle power
-check's, both on the sixteenth run (release 1.1, ``53e5d8f``).
+At SS the standard cells draw 7.77 mW in the clock network, 8.59 mW in
+the registers and 5.05 mW in the logic at full load. Leakage is 3.07 mW
+in all, macros included. The block figures at SS are sign-off's and the
+standard-cell figures the idle power check's, both on the twentieth run
+(release 1.2). On release 1.1 the standard cells drew 21.83 mW at full
+load and 2.82 mW idle (12.9%), and the block 150.1 mW.
 
 The static IR drop inside the block at SS, with the supplies fed at
 every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The

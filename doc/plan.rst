@@ -752,6 +752,12 @@ the first that gains too little, whose database is then dropped. The
 last kept round's database, which no later step routes again, goes to
 the leakage step.
 
+The hold margin of 7 ps is the release's hold target of 5 ps at
+sign-off with 2 ps for what the leakage step's smaller input pins take
+from a driver (0.3 ps on the clean rebuild of the RTL freeze). On the
+release 1.2 run the ECO's view and sign-off's worse mode read hold the
+same to 0.1 ps at every corner (``scripts/timing_compare.py``).
+
 The setup target covers the port budgets. The functional constraints
 count each from the register nearest the mean clock arrival, which
 depends on the corners loaded. The ECO's session loads SS and FF

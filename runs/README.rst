@@ -49,6 +49,14 @@ ECO)                            and
                                 15602a2
 Sixteenth run, sign-off         53e5d8f   sign-off    +9.9     0          +4.4   0         0     \-
 (release 1.1, clean run)
+Seventeenth run, routed         2a006ab   routing     -19.2    -133.2     -5.7   0         0     \-
+(development, no enable tree)
+Eighteenth run, sign-off        d73aac5   sign-off    +30.0    0          +7.1   0         0     \-
+(development)
+Twentieth run, routed           9eec2ab   routing     +5.0     0          -5.6   0         0     \-
+Twentieth run, sign-off         9eec2ab   sign-off    +30.0    0          +7.1   0         0     \-
+(release 1.2, clean run)        and
+                                92c7714
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -72,6 +80,12 @@ records:
   read in it, the scan-enable tree, and the fourteenth to sixteenth
   runs: the fifteenth made the first release 1.1 candidate, and the
   sixteenth, a clean run at the release commit, is release 1.1.
+* ``release_1_2.rst``: the causes behind release 1.1's ECO and routes
+  (the DRT-1231 stop, the routes that did not repeat, the routing
+  session's own reading, RSZ-0074, the hold margin at global route, the
+  scan-enable net names, the read-out enable), the ECO in rounds, and
+  the twentieth run, which is release 1.2. The nineteenth run was
+  stopped in its clock-tree stage when the ECO changed.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one

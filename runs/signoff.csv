@@ -25,4 +25,4 @@ wetzlar_hist,power_mw,149.653
 wetzlar_hist,setup_slack_ns,0.03002
 wetzlar_hist,synth_cells,64595
 wetzlar_hist,timed_endpoints,51926
-wetzlar_hist,wire_length_um,426910
+wetzlar_hist,wire_length_um,426912
