@@ -77,7 +77,7 @@ What the releases do not cover:
   and FF and the macro power are estimates (see Register-file timing and
   power).
 * Sign-off's DRC ran on a sample of the die's windows: on release 1.2,
-  59 of 294 over the three full runs, all clean; on release 1.1,
+  160 of 294 over six runs (three further seeds), all clean; on release 1.1,
   225 of 294 over fifteen runs (twelve further
   seeds), all clean; on 1.0, 218 of 294 over twelve runs (ten further
   seeds), all clean.

@@ -311,7 +311,9 @@ Verdicts:
   value instead of a file ending inside a group. The self-test therefore
   counts it as missed, and the target failed (161 s). It stays a listed
   miss.
-* DRC: the three full sign-off runs checked the same 59 of the die's 294 windows, all clean.
+* DRC: the three full sign-off runs checked the same 59 of the die's
+  294 windows, and three further seeds (1 to 3) brought the count to 160,
+  all clean (``runs/excerpts/drc_seeds_run20.txt``).
 
 Figures against release 1.1 (sign-off, ps unless stated):
 

@@ -38,7 +38,7 @@ The limits are those of the locked limits file as it now stands: power and stati
 - Capture is timed at the scan clock only: no mode times at-speed capture with `test_mode` high, and `test_mode` is held by case analysis in both modes, so its switching is not timed.
 - Many paths lie at the setup floor of the leakage step (30 ps at SS), since that step slows paths down to it.
 - The `rtl` check's equivalence of the RTL and the netlist is not a full proof: 14 of 32,154 compare points (in the ring writer's `head_word`) rest on 20,000 random cycles.
-- DRC ran on 59 of the die's 294 windows of the release 1.2 GDS, the windows that the three full sign-off runs draw, all clean (`runs/excerpts/signoff_run20.txt`). On release 1.1 fifteen draws covered 225 windows (`runs/excerpts/drc_seeds_run16.txt`). Further draws reach new windows ever more rarely: on the fifteenth run's GDS twenty-one draws reached 235 windows, and 49 of the 59 left lie over the histogram macros along the north and south edges, which the deck reads only as their LEF pins (`runs/excerpts/drc_seeds_run15.txt`).
+- DRC ran on 160 of the die's 294 windows of the release 1.2 GDS: the three full sign-off runs, which draw the same 59, and three further seeds, all clean (`runs/excerpts/drc_seeds_run20.txt`). On release 1.1 fifteen draws covered 225 windows (`runs/excerpts/drc_seeds_run16.txt`). Further draws reach new windows ever more rarely: on the fifteenth run's GDS twenty-one draws reached 235 windows, and 49 of the 59 left lie over the histogram macros along the north and south edges, which the deck reads only as their LEF pins (`runs/excerpts/drc_seeds_run15.txt`).
 - The register-file macros have a typical view only, so macro timing at SS and FF and the macro power are estimates.
 
 ## Targets and results
