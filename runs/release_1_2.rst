@@ -363,3 +363,6 @@ Not checked
   on the clock-tree database (68,492 nets without a wire or guides), the
   scan-enable stage's name check with the old names, and the hold-buffer
   count on a missing database.
+
+A CI-equivalent ``.ci/run`` on a fresh clone of ``e12f282`` with an empty
+HOME passed 7 of 7 steps.

@@ -17,7 +17,7 @@ The picture shows the routed block of the twentieth run, the release 1.2 run (dr
 
 The limits are those of the locked limits file as it now stands: power and static drop at SS, and the die-area goal of the frozen outline.
 
-**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is `53e5d8f` (flow and configuration of `15602a2`). Release 1.2 is `92c7714`; its flow and configuration are those of `9eec2ab`, and `92c7714` adds only documents, run records and the recorded sign-off figures. Later commits add run records and documents. The RTL froze at `132d9f2`, and no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
+**Release commits.** Release 1.0 is `78d2efd` (its flow and configuration are those of `2930ec1`). Release 1.1 is `53e5d8f` (flow and configuration of `15602a2`). Release 1.2 is `92c7714`; its flow and configuration are those of `9eec2ab`, and `92c7714` adds only documents, run records and the recorded sign-off figures. Later commits add run records, documents and the release run's recorded figures. The RTL froze at `132d9f2`, and no later commit changes it. Tags do not travel with every clone, so these hashes are the reference.
 
 **Release 1.2: `SIGNOFF PASS`, closed on the final wires.** The RTL stays at the freeze; only the flow changed (`runs/release_1_2.rst`). The ECO now repairs in rounds after the last route, each in a session of its own, takes off only the wires of the nets it changed, and routes those incrementally; no stage after the repair takes all wires off. The DRT-1231 stop that had forced 1.1's whole-block reroute came from a kept wire that the routing stage had split on the pin, exactly at the edge between two of the router's workers, and the ECO now takes off every kept wire that ends on a pin away from its access points (`flow/wire_ends.tcl`). Detailed routing repeats byte for byte from one database; the fifteenth and sixteenth runs had differed since the clock-tree stage oriented one hold buffer differently once. Global route keeps 10 ps of hold margin instead of 25 and reads no scan view, the read-out enable behind `ro_ready` is a planned tree (`flow/enable_tree.tcl`), and the scan-enable tree's nets are named apart from their buffers, so every stage report annotates every net (and fails otherwise). The twentieth run is the release 1.2 run: `make signoff THREADS=8` from a clean checkout of `9eec2ab` with an empty build folder, the checkout moved to `92c7714` during the ECO stage (no stage input changes), ran straight through and ended `SIGNOFF PASS wetzlar_hist: 28 passed`, and every own check passed (`runs/excerpts/signoff_run20.txt`, `runs/excerpts/own_checks_run20.txt`). `signoff run --release` on the same build ended `SIGNOFF PASS wetzlar_hist: 29 passed`, the lock and the locked testbench compared (`runs/excerpts/release_run20.txt`). Setup at SS in `func` is +30.0 ps (1.1: +9.9 ps) and hold +7.1 ps at worst (FF; 1.1: +4.4 ps). The ECO's two routed rounds rerouted 376 and 44 nets. The block has 68,472 standard cells (1.1: 79,040), of which 2,912 are hold buffers (1.1: 13,480). Power is 149.7 mW at SS and the static drop 2.11%. `make views` passed every check (1,119 s); `make views-selftest` failed on one of its 22 cases, whose broken view the check caught with another message than the self-test expects (see the open items).
 
