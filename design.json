@@ -69,8 +69,8 @@
       "+test=workload",
       "+test=one_channel",
       "+test=ring_full +seed=12",
-      "+test=parity +seed=13",
-      "+test=idle_gap",
+      "+test=parity +seed=13 +then=axi_reset_cut",
+      "+test=idle_gap +then=ring_idle_limit",
       "+test=core_reset +seed=14 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=cfg_reset +seed=15",
       "+test=both_resets +seed=16 +verilator+rand+reset+2 +verilator+seed+5",

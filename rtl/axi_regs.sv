@@ -44,6 +44,7 @@ module axi_regs
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic                   write_accept;
+  logic                   write_handshake;
   logic                   write_commit;
   logic                   write_response;
   logic                   write_idle;
@@ -54,6 +55,7 @@ module axi_regs
   logic                   write_error;
 
   logic                   read_accept;
+  logic                   read_handshake;
   logic                   read_commit;
   logic                   read_response;
   logic                   read_idle;
@@ -66,9 +68,11 @@ module axi_regs
   logic [1:0]             irq_status;
   logic [WINDOW_BITS-1:0] window_clamped;
 
-  // Write channel
+  // Write channel. A master reset with this interface drops its valids
+  // while the readies are still high, so the handshake checks them again.
   assign write_idle = !(write_accept | write_commit | write_response);
-  assign write_taken = write_accept & cfg_rst_n;
+  assign write_handshake = write_accept & s_axi_awvalid & s_axi_wvalid;
+  assign write_taken = write_handshake & cfg_rst_n;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -77,7 +81,7 @@ module axi_regs
       write_response <= 1'b0;
     end else begin
       write_accept <= write_idle & s_axi_awvalid & s_axi_wvalid;
-      write_commit <= write_accept;
+      write_commit <= write_handshake;
       write_response <= write_commit | (write_response & !s_axi_bready);
     end
   end
@@ -120,7 +124,7 @@ module axi_regs
     if (!cfg_rst_n) begin
       window <= WINDOW_BITS'(WINDOW_DEFAULT);
       irq_enable <= '0;
-    end else if (write_accept & write_strobe) begin
+    end else if (write_handshake & write_strobe) begin
       if (write_index == WINDOW_INDEX) begin
         window <= window_clamped;
       end
@@ -148,7 +152,8 @@ module axi_regs
 
   // Read channel
   assign read_idle = !(read_accept | read_commit | read_response);
-  assign read_taken = read_accept & cfg_rst_n;
+  assign read_handshake = read_accept & s_axi_arvalid;
+  assign read_taken = read_handshake & cfg_rst_n;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -157,7 +162,7 @@ module axi_regs
       read_response <= 1'b0;
     end else begin
       read_accept <= read_idle & s_axi_arvalid;
-      read_commit <= read_accept;
+      read_commit <= read_handshake;
       read_response <= read_commit | (read_response & !s_axi_rready);
     end
   end

@@ -210,8 +210,9 @@ module event_input
     end
   end
 
-  // Tell the ring gate that a beat can be granted in this cycle. The ring
-  // writes one cycle after the grant, so an arriving beat is not needed here.
-  assign beat_soon = port_valid | beat_valid | (fifo_count != '0);
+  // Open the ring gate a cycle ahead of any grant. A beat that arrives now
+  // can be granted at the edge after next, together with a replay whose tail
+  // word and counts sit behind the gate, so it counts as well.
+  assign beat_soon = accept | port_valid | beat_valid | (fifo_count != '0);
 
 endmodule
