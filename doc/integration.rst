@@ -110,8 +110,10 @@ Resets
 ``rst_n`` and ``cfg_rst_n`` can be asserted and released at any time.
 Each is synchronized inside the block on both edges. Hold ``rst_n`` low
 for at least four ``clk`` cycles and ``cfg_rst_n`` for at least three
-``cfg_clk`` cycles. After ``rst_n`` is released, ``ev_ready`` rises about
-66 cycles later, once every histogram memory has been cleared. Keep
+``cfg_clk`` cycles. ``ev_ready`` rises at the 66th ``clk`` edge after the
+first edge that samples ``rst_n`` high, once every histogram memory has
+been cleared. Reset the AXI master with ``cfg_rst_n``, which is the
+interface's ARESETn. Keep
 ``test_mode`` and ``scan_en`` low whenever you use the block.
 
 Timing budgets at the ports

@@ -36,6 +36,8 @@ Port              Dir   Description
                         where ``ev_valid`` and ``ev_ready`` are both high.
 ================= ===== ====================================================
 
+Once ``ev_valid`` is high, hold it and ``ev_data`` until the beat is taken.
+
 A lane has the following fields.
 
 ====== ==================================================================
@@ -49,7 +51,7 @@ Bits   Field
 ====== ==================================================================
 
 A lane may carry a shot end without a photon. A lane with neither bit
-set is empty. Lanes after a shot end in the same beat belong to the next
+set is empty. In a lane without the photon bit, bits 12:0 are ignored. Lanes after a shot end in the same beat belong to the next
 shot, so one beat can end several shots.
 
 Read-out bus (east edge, ``clk``)
@@ -112,6 +114,10 @@ the edge where ``s_axi_arvalid`` and ``s_axi_arready`` are both high, and
 the register is sampled at that edge. ``s_axi_rvalid`` rises at the next
 edge and stays high until ``s_axi_rready`` is seen high. The master may
 hold ``bready`` and ``rready`` high or drive them at random.
+
+``cfg_rst_n`` is the reset of the AXI interface (ARESETn). Reset the
+master with it. A request whose valids fall before the edge that would
+take it, as a master in reset drives them, is not taken.
 
 Test
 ~~~~
@@ -202,15 +208,20 @@ Latencies without contention
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycles are counted from the edge where the beat is accepted (edge 0).
-Without contention means that the block was idle before the beat: no
-update in flight, no replay or read-out running, and ``ro_ready`` high.
+Without contention means that the block was idle before the beat (no
+update in flight, no replay or read-out running, and ``ro_ready`` high)
+and that the beat's photons need at most one memory access in each
+channel. Two consecutive photons of a channel on one word share an
+access. Each further access in one channel adds one cycle to both
+latencies.
 
-============================================== ========== =======
-Latency                                        Design     Bound
-============================================== ========== =======
-Photon accepted to the write of its bin        8          9
-Shot end accepted to word 0 transferred        12         13
-============================================== ========== =======
+============================================== =========================== =======
+Latency                                        Design                      Bound
+============================================== =========================== =======
+Photon accepted to the write of its bin        8                           9
+Shot end accepted to word 0 transferred        12 (7 for a beat that holds 13
+                                               only the shot end)
+============================================== =========================== =======
 
 The update latency is measured at the memory write edge. The read-out
 latency is measured at the edge where word 0 is taken with ``ro_ready``
@@ -219,10 +230,14 @@ high.
 Throughput
 ~~~~~~~~~~
 
-With ``QUEUE_DEPTH`` at 8, the block sustains at least three events per
-cycle with their decrements, on channels spread evenly. One channel alone
-retires at least one update per cycle, also with every update on one
-word. The rates are measured as the plan states.
+At the default ``QUEUE_DEPTH`` of 10, the block sustains three events per
+cycle with their decrements, on channels spread evenly. The bench's
+workload run gives 3,153 events per 1,000 cycles. With ``QUEUE_DEPTH`` at
+8 the same run gives 2,932, which misses the requirement of three events
+per cycle. From a depth of 8 up, one channel alone retires at least one
+update per cycle, also with every update on one word. At a depth of 4 a
+channel retires about 0.6 updates per cycle on spread words. The rates
+are measured as the plan states.
 
 Resets
 ~~~~~~
@@ -244,7 +259,11 @@ Reset                 Minimum low time          What it does
                                                 ``ro_valid`` are low from
                                                 the second ``clk`` edge
                                                 after ``rst_n`` falls until
-                                                the clear ends. The AXI
+                                                the clear ends.
+                                                ``ev_ready`` rises at the
+                                                66th ``clk`` edge after the
+                                                first edge that samples
+                                                ``rst_n`` high. The AXI
                                                 slave keeps answering.
 ``cfg_rst_n`` alone   3 ``cfg_clk`` cycles      Returns ``WINDOW`` and
                                                 ``IRQ_ENABLE`` to their
@@ -258,16 +277,21 @@ Reset                 Minimum low time          What it does
                                                 until one edge after it is
                                                 released inside. Events
                                                 keep flowing. A shot end
-                                                accepted while the
-                                                configuration is in reset
-                                                uses ``W`` = 64.
+                                                accepted at the first six
+                                                ``clk`` edges after
+                                                ``cfg_rst_n`` falls may use
+                                                the old ``W`` or 64. Later
+                                                ones, until the release,
+                                                use 64.
 Both                  3 ``cfg_clk`` cycles      Both of the above.
 ===================== ========================= ===========================
 
 A beat or AXI transfer that was accepted before its domain entered reset
 is dropped without a response. A read-out in progress when ``rst_n``
 falls ends without ``ro_last``. ``DROPPED`` and ``PARITY_ERRORS`` read as
-0 while the core is in reset and after it.
+0 while the core is in reset and after it. A read of ``DROPPED`` or
+``PARITY_ERRORS`` sampled at the first six ``clk`` edges after ``rst_n``
+falls may still return the old count.
 
 Requests that meet
 ------------------
@@ -304,7 +328,9 @@ AXI write and read of one register in one cycle  The read returns the value
                                                  the window that started
                                                  it. The new value applies
                                                  from the next shot end.
-``WINDOW`` write against a shot end              The value at the edge of
-                                                 the marker's acceptance
-                                                 applies to that shot end.
+``WINDOW`` write against a shot end              The value held before the
+                                                 edge that accepts the
+                                                 marker applies. A write
+                                                 taken at that edge applies
+                                                 from the next shot end.
 ================================================ ===========================

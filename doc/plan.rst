@@ -110,7 +110,12 @@ Update latency
 ~~~~~~~~~~~~~~
 
 Edge numbers count from the edge where the beat is accepted. The table is
-the design's cycle budget without contention.
+the design's cycle budget without contention: the block was idle before
+the beat (no update in flight, no replay or read-out running, and
+``ro_ready`` high), and the beat's photons need at most one memory access
+in each channel. Two consecutive photons of a channel on one word share an
+access, and each further access in one channel adds one cycle to both
+columns.
 
 ====== ================================================ =====================
 Edge   Update                                           Shot end
@@ -396,9 +401,9 @@ Sizes
 At ``QUEUE_DEPTH`` 10 the block is planned at about 64,000 standard cells
 after synthesis and about 78,000 after routing, besides its twenty macros.
 These figures replace the specification's estimate of about 50,000 cells.
-The frozen RTL (commit ``96c6986``) synthesizes to 64,161 cells, of which
-57,534 are neither buffers nor ties, and the routed block of the fourth
-routed run holds 77,720. Both stay below the specification's ceiling of
+The RTL as it stands (commit ``73cd6f3``) synthesizes to 64,006 cells, of
+which 57,287 are neither buffers nor ties, and the routed block of the
+fourth routed run held 77,720. Both stay below the specification's ceiling of
 100,000 cells. The depth of 10 is the smallest at which the workload
 meets three events per cycle.
 
@@ -406,7 +411,8 @@ Cells by unit
 ~~~~~~~~~~~~~
 
 The trial is the first synthesis of the complete RTL (commit
-``c905f28``), and the frozen count is that of the frozen RTL. Both were
+``c905f28``), and the frozen columns are those of the first frozen RTL
+(commit ``96c6986``). Both were
 made with ``make synth`` at ``QUEUE_DEPTH`` 10. Macros are not counted.
 
 ================================ ======= ======= ======= =======
