@@ -62,11 +62,20 @@ leave reset and checks the outputs there:
   source keeps offering a beat that must not be taken;
 * the AXI ready and valid outputs are low from the second ``cfg_clk`` edge
   after ``cfg_rst_n`` falls until one edge after it is released inside,
-  while a request is held, and a transfer taken before the reset gets no
-  response after it;
+  and a transfer taken before the reset gets no response after it;
 * reads taken across a reset return the value before it or the reset
   value, as the edge at which they were taken requires, and reads issued
   from the first cycle after the release return the reset values.
+
+The AXI master of the bench is reset with the interface, as AXI4 (IHI
+0022, A3.1.2) requires of a master whose ``ARESETn`` is ``cfg_rst_n``.
+As ``cfg_rst_n`` falls, it drops ``s_axi_awvalid``, ``s_axi_wvalid`` and
+``s_axi_arvalid`` at once and abandons any request that has not had its
+handshake. An abandoned request counts as neither taken nor answered. A
+new request is raised from the first ``cfg_clk`` edge after ``cfg_rst_n``
+is high again. The slave can still show its readies for two edges after
+the fall, so the check that ``s_axi_awready`` comes only with both write
+valids is left out from the fall until the configuration has left reset.
 
 A ``cfg_rst_n`` pulse in the middle of traffic changes ``W`` to 64 at a
 point that depends on timing. The case file then lists the read-outs for
@@ -156,6 +165,10 @@ Command                            Meaning
 ``REQ name floor``                 Fail when a rate is below the floor
 ``TM setting``                     Test mode with ``cfg_clk`` ``run``, ``low``
                                    or ``high``, or ``off``
+``CW addr data strobe e n``        Write cut by ``cfg_rst_n``, which falls e/8 of
+                                   a ``cfg_clk`` cycle after the readies rise
+                                   and stays low for n cycles
+``CR addr e n``                    Read cut the same way
 ================================== ==============================================
 
 Running the bench
@@ -226,10 +239,12 @@ Run             What it checks                               Pass criterion
                 long shots of partly empty beats at W = 2
 ``parity``      Bits flipped in histogram counts and parity  Exact ``PARITY_ERRORS`` and
                 bits and in ring entries of departing shots, ``irq``
-                then read-outs and updates of those words
+                then read-outs and updates of those words;
+                then the case ``axi_reset_cut`` (below)
 ``idle_gap``    First beat after long idle periods, beats    Every photon counted once
                 at growing spacing, bursts against a
-                stalled read-out
+                stalled read-out; then the case
+                ``ring_idle_limit`` (below)
 ``core_reset``  ``rst_n`` alone in mid-traffic, at 3 cycles  No beat taken in reset, no
                 and longer, from idle with counts, in each   ``ro_valid``, counts read 0,
                 cycle of an AXI read and write; random start histograms cleared, no
@@ -438,6 +453,66 @@ lanes that they describe, as the input stage and the replay form them. Each
 proof fails as it should on a bad input: the queue proof without its
 assumption or with entry 0 stuck on slot 1, and the allocator proof with
 mutant 0 applied.
+
+Idle ring at the limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The case ``ring_idle_limit`` runs after ``idle_gap`` in the same run
+(``+then=ring_idle_limit``). Each of its two parts starts from both resets and
+the histogram clear, with ``WINDOW`` at 64. It fills the ring with one
+shot of 1,024 photons in beats of four, photon i on channel i mod 8 at bin
+37i mod 1,024, followed by a beat that holds only a shot end. From then on
+every photon evicts the oldest one.
+
+======== ================================================================
+Part     Traffic after the fill
+======== ================================================================
+Fixed    50 idle cycles and one photon (channel 0, bin 5), which evicts
+         photon 0. Then 20 idle cycles and two beats taken at consecutive
+         edges (channel 3 bin 700, channel 4 bin 900), which evict photons
+         1 and 2, and a shot end. ``DROPPED`` must read 3.
+Random   400 beats of one photon each, after 0 to 60 idle cycles, so that
+         the ring clock gate closes between most of them, with a shot end
+         on every 25th beat
+======== ================================================================
+
+The generator draws the idle cycles and writes them into the case file,
+so the result does not depend on ``+seed``. Every read-out of both parts
+is checked word for word, and the counts at the end of each part.
+
+Transfers cut by the configuration reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The case ``axi_reset_cut`` runs after ``parity`` (``+then=axi_reset_cut``)
+and starts from both resets. In a cut, the master offers one request and the
+slave raises its readies at a ``cfg_clk`` edge E. ``cfg_rst_n`` falls e/8
+of a cycle after E and stays low for four cycles. The master drops its
+valids with the reset, so no transfer takes place at E+1, although the
+readies are still high there. The bench fails a cut request that is
+taken, and any rise of ``irq`` from E until the slave has left reset,
+because no register can have been written. Run a cut only while no new
+count can set a status bit, so that ``irq`` can only fall.
+
+============================== ========= ====================================
+Request cut                    e         Checked after the reset
+============================== ========= ====================================
+Write of ``DROPPED``           1 to 7    ``DROPPED`` still reads 76
+Write of ``PARITY_ERRORS``     2, 5      ``PARITY_ERRORS`` still reads 2
+Write of 3 to ``IRQ_ENABLE``   1, 4, 6   ``irq`` stays low, ``IRQ_ENABLE``
+                                         reads 0
+Write of 2 to ``WINDOW``       2, 6      Twelve shot ends taken around the
+                                         cut all use W = 64, ``WINDOW`` reads
+                                         64
+Read of ``DROPPED``            1, 3, 7   The next reads of ``WINDOW`` and
+                                         ``DROPPED`` return their own values
+============================== ========= ====================================
+
+The 76 evictions come from one shot of 1,100 photons, and the two parity
+errors from one histogram bit that is flipped and read out twice. The
+twelve shot-end beats of a ``WINDOW`` cut are offered as the write
+starts, so that some of them are taken between E+1 and the edge at which
+the configuration enters reset. ``W`` is 64 before and after the cut, so
+each of these shot ends must use 64.
 
 Not covered
 ~~~~~~~~~~~

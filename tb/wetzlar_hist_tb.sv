@@ -37,6 +37,7 @@ module wetzlar_hist_tb;
   localparam int MODE_MID = 1;
   localparam int MODE_AXI = 2;
   localparam int MODE_PHASE = 3;
+  localparam int MODE_CUT = 4;
 
   // Ports
   logic         clk = 1'b0;
@@ -696,6 +697,18 @@ module wetzlar_hist_tb;
   longint      axi_transfers = 0;
   bit          read_busy = 1'b0;
   bit          write_busy = 1'b0;
+  int          master_resets = 0;
+  bit          master_cut = 1'b0;
+
+  // Drop the valids as cfg_rst_n falls, as a master reset with the interface
+  // would. The slave may still show its readies for up to two edges.
+  always @(negedge cfg_rst_n) begin : master_reset
+    master_resets++;
+    master_cut = 1'b1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+  end
 
   always @(posedge config_clk) begin : axi_monitor
     if (monitors_on) begin
@@ -706,7 +719,7 @@ module wetzlar_hist_tb;
       end else begin
         if (s_axi_awready !== s_axi_wready)
           fail("s_axi_awready and s_axi_wready differ");
-        if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid))
+        if (s_axi_awready && !(s_axi_awvalid && s_axi_wvalid) && !master_cut)
           fail("s_axi_awready raised without both write valids");
         if (b_hold && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_previous))
           fail("write response dropped or changed before s_axi_bready");
@@ -733,6 +746,8 @@ module wetzlar_hist_tb;
           read_taken_edge = edge_count;
         end
       end
+      if (master_cut && cfg_rst_n && edge_count > cfg_quiet_to)
+        master_cut = 1'b0;
       b_hold = s_axi_bvalid && !s_axi_bready && !in_cfg_quiet(edge_count);
       r_hold = s_axi_rvalid && !s_axi_rready && !in_cfg_quiet(edge_count);
       b_previous = s_axi_bresp;
@@ -769,9 +784,28 @@ module wetzlar_hist_tb;
     return cfg_quiet_from != NEVER && taken_edge < cfg_quiet_from && edge_count >= cfg_quiet_from;
   endfunction
 
+  // Hold a new request while cfg_rst_n is low, and raise it from the edge after the release
+  task automatic wait_master_reset();
+    while (!cfg_rst_n) begin
+      @(posedge cfg_rst_n);
+      @(posedge config_clk);
+      drive_point();
+    end
+  endtask
+
+  // Give up a request that cfg_rst_n cut before its handshake, which was never taken
+  function automatic void abandon_transfer(string kind, logic [7:0] address, output longint taken_edge,
+                                           output bit dropped);
+    taken_edge = -1;
+    dropped = 1'b1;
+    $display("%s of 0x%02h abandoned at the configuration reset, edge %0d", kind, address, edge_count);
+    progress();
+  endfunction
+
   task automatic axi_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] resp,
                           output longint taken_edge, output bit dropped);
     int gap;
+    int resets_seen;
     while (read_busy)
       @(posedge config_clk);
     read_busy = 1'b1;
@@ -779,20 +813,27 @@ module wetzlar_hist_tb;
     gap = (axi_gap_max > 0) ? $urandom_range(axi_gap_max, 0) : 0;
     repeat (gap) @(posedge config_clk);
     drive_point();
+    wait_master_reset();
+    resets_seen = master_resets;
     s_axi_araddr = address | 8'($urandom_range(3, 0));
     s_axi_arvalid = 1'b1;
+    data = 'x;
+    resp = 'x;
     forever begin
       @(posedge config_clk);
       if (s_axi_arvalid && s_axi_arready)
         break;
+      if (master_resets != resets_seen) begin
+        abandon_transfer("read", address, taken_edge, dropped);
+        read_busy = 1'b0;
+        return;
+      end
     end
     taken_edge = edge_count;
     drive_point();
     s_axi_arvalid = 1'b0;
     s_axi_araddr = 8'($urandom);
     dropped = 1'b0;
-    data = 'x;
-    resp = 'x;
     forever begin
       @(posedge config_clk);
       if (dropped_by_reset(taken_edge)) begin
@@ -818,6 +859,7 @@ module wetzlar_hist_tb;
                            output logic [1:0] resp, output longint taken_edge, output bit dropped);
     int gap;
     int skew;
+    int resets_seen;
     while (write_busy)
       @(posedge config_clk);
     write_busy = 1'b1;
@@ -826,21 +868,26 @@ module wetzlar_hist_tb;
     skew = (axi_gap_max > 0) ? $urandom_range(4, 0) : 0;
     repeat (gap) @(posedge config_clk);
     drive_point();
+    wait_master_reset();
+    resets_seen = master_resets;
     s_axi_awaddr = address | 8'($urandom_range(3, 0));
     s_axi_wdata = data;
     s_axi_wstrb = strobe;
+    resp = 'x;
 
     // Raise the two valids, possibly some cycles apart
     if (skew == 1 || skew == 2) begin
       s_axi_awvalid = 1'b1;
       repeat (skew) @(posedge config_clk);
       drive_point();
-      s_axi_wvalid = 1'b1;
+      if (master_resets == resets_seen)
+        s_axi_wvalid = 1'b1;
     end else if (skew == 3 || skew == 4) begin
       s_axi_wvalid = 1'b1;
       repeat (skew - 2) @(posedge config_clk);
       drive_point();
-      s_axi_awvalid = 1'b1;
+      if (master_resets == resets_seen)
+        s_axi_awvalid = 1'b1;
     end else begin
       s_axi_awvalid = 1'b1;
       s_axi_wvalid = 1'b1;
@@ -849,6 +896,11 @@ module wetzlar_hist_tb;
       @(posedge config_clk);
       if (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready)
         break;
+      if (master_resets != resets_seen) begin
+        abandon_transfer("write", address, taken_edge, dropped);
+        write_busy = 1'b0;
+        return;
+      end
     end
     taken_edge = edge_count;
     drive_point();
@@ -858,7 +910,6 @@ module wetzlar_hist_tb;
     s_axi_wdata = $urandom;
     s_axi_wstrb = 4'($urandom);
     dropped = 1'b0;
-    resp = 'x;
     forever begin
       @(posedge config_clk);
       if (dropped_by_reset(taken_edge)) begin
@@ -1050,9 +1101,11 @@ module wetzlar_hist_tb;
     longint edge_incl;
     longint edge_strict;
 
-    if (mode == MODE_PHASE) begin
+    // A cut starts from the cfg_clk edge that the caller has just seen
+    if (mode == MODE_PHASE || mode == MODE_CUT) begin
       longint base;
-      @(posedge cfg_clk);
+      if (mode == MODE_PHASE)
+        @(posedge cfg_clk);
       base = edge_count;
       if (phase % 4 == 0)
         wait_until_ps(edge_time_ps(base + longint'(phase / 4)));
@@ -1212,6 +1265,58 @@ module wetzlar_hist_tb;
         end
       end
     join_none
+  endtask
+
+  // Transfer cut by cfg_rst_n between the edge that raises the slave's readies
+  // and the next one. The master drops its valids with the reset, so nothing may
+  // be taken, and irq may only fall because no register can be written.
+  task automatic cut_transfer(bit write, logic [7:0] address, logic [31:0] data, logic [3:0] strobe,
+                              int eighth, int length);
+    logic [31:0] seen;
+    logic [1:0]  resp;
+    longint      taken;
+    bit          dropped;
+    bit          done;
+    logic        irq_before;
+    longint      cut_edge;
+
+    done = 1'b0;
+    cut_edge = -1;
+    fork
+      begin
+        if (write)
+          axi_write(address, data, strobe, resp, taken, dropped);
+        else
+          axi_read(address, seen, resp, taken, dropped);
+        if (!dropped || taken >= 0)
+          fail($sformatf("%s of 0x%02h cut by cfg_rst_n was taken at edge %0d", write ? "write" : "read",
+                         address, taken));
+      end
+      begin
+        // Find the edge E after which the readies are high, and cut in the cycle after it
+        do begin
+          @(posedge cfg_clk);
+          #1ps;
+        end while (!(write ? s_axi_awready === 1'b1 : s_axi_arready === 1'b1));
+        cut_edge = edge_count;
+        drive_reset(RESET_CONFIG, length, MODE_CUT, eighth);
+        while (edge_count <= cfg_quiet_to + 2)
+          @(posedge cfg_clk);
+        done = 1'b1;
+      end
+      begin
+        irq_before = irq;
+        while (!done) begin
+          @(posedge cfg_clk);
+          if (irq === 1'b1 && irq_before !== 1'b1)
+            fail($sformatf("irq rose at edge %0d, after a %s of 0x%02h cut at edge %0d",
+                           edge_count, write ? "write" : "read", address, cut_edge));
+          irq_before = irq;
+        end
+      end
+    join
+    $display("%s of 0x%02h cut: readies at edge %0d, cfg_rst_n low %0d/8 of a cycle later for %0d cycles",
+             write ? "write" : "read", address, cut_edge, eighth, length);
   endtask
 
   // Window alternatives: check that one consistent switch to 64 explains the read-outs
@@ -1587,6 +1692,18 @@ module wetzlar_hist_tb;
           c = next_number();
           d = next_number();
           run_reset(kind, int'(a), mode, int'(b), longint'(value), c, d, next_number());
+        end
+        "CW": begin
+          a = next_hex();
+          b = next_hex();
+          c = next_hex();
+          d = next_number();
+          cut_transfer(1'b1, 8'(a), 32'(b), 4'(c), int'(d), int'(next_number()));
+        end
+        "CR": begin
+          a = next_hex();
+          b = next_number();
+          cut_transfer(1'b0, 8'(a), 32'd0, 4'd0, int'(b), int'(next_number()));
         end
         "WAITRO": begin
           ro_valid_seen = 1'b0;

@@ -45,12 +45,16 @@ def readout_pairs(readout):
 class Case:
     """One case file: a command stream for the bench and the model that predicts it."""
 
-    def __init__(self, name, seed, limit):
+    def __init__(self, name, seed, limit, follows=None):
         self.name = name
         self.rng = random.Random(seed)
         self.model = HistogramModel()
         self.limit = limit
         self.lines = [HEADER, f"TEST {name}", f"LIMIT {limit}"]
+        self.limit_line = 2
+        if follows is not None:
+            self.lines.insert(1, f"# runs after {follows} in the same run (+then={name}), so it has no POWERUP")
+            self.limit_line = 3
         self.readouts = 0
         self.photons = 0
         self.alt = None
@@ -126,6 +130,15 @@ class Case:
         self.model.flip_ring_bit(entry, bit)
         self.emit(f"FR {entry} {bit}")
 
+    def cut_write(self, address, data, strobe, eighth, length=4):
+        """Write that cfg_rst_n cuts eighth/8 of a cycle after the slave raised its readies."""
+        self.emit(f"CW {address:x} {data:x} {strobe:x} {eighth} {length}")
+        self.model.reset_config()
+
+    def cut_read(self, address, eighth, length=4):
+        self.emit(f"CR {address:x} {eighth} {length}")
+        self.model.reset_config()
+
     def test_mode(self, setting):
         """Test mode with cfg_clk "run", "low" or "high", or "off"."""
         self.emit(f"TM {setting}")
@@ -158,12 +171,12 @@ class Case:
                 cycles += int(line.split()[1])
             elif word == "GR":
                 cycles += int(line.split()[2])
-            elif word in ("RST", "AW", "AR", "AWR", "WIN", "CNT", "CRANGE"):
+            elif word in ("RST", "AW", "AR", "AWR", "WIN", "CNT", "CRANGE", "CW", "CR"):
                 cycles += 200
         return 3 * cycles
 
     def write(self):
-        self.lines[2] = f"LIMIT {max(self.limit, self.cycle_budget())}"
+        self.lines[self.limit_line] = f"LIMIT {max(self.limit, self.cycle_budget())}"
         self.emit("END")
         path = os.path.join(CASES, f"{self.name}.txt")
         with open(path, "w") as handle:
@@ -1029,6 +1042,109 @@ def model_counterexamples(case):
     case.counts()
 
 
+def fresh_start(case):
+    """Both resets and the histogram clear, whatever the case before left behind."""
+    case.knob("ro_ready", 100)
+    case.knob("ev_gap", 0)
+    case.knob("axi_ready", 100)
+    case.knob("axi_gap", 0)
+    case.drain(20)
+    case.reset("both", 4, "idle", dropped=-1, parity=-1)
+
+
+def case_ring_idle():
+    """Single photons into a full ring after idle periods, so that each evicts one."""
+    case = Case("ring_idle_limit", 1414, 40000, follows="idle_gap")
+    rng = case.rng
+    fresh_start(case)
+
+    # Fill the ring with one shot of 1,024 photons
+    case.send_lanes([photon(index % 8, 37 * index % 1024) for index in range(1024)])
+    case.send(beat([END]))
+
+    # Evict photon 0 after idle, then photons 1 and 2 back to back
+    case.drain(50)
+    case.send(beat([photon(0, 5)]))
+    case.gap(20)
+    case.send(beat([photon(3, 700)]))
+    case.send(beat([photon(4, 900)]))
+    case.send(beat([END]))
+    case.drain(60)
+    case.counts()
+
+    # Send single photons after random idle periods, long enough for the ring clock gate
+    # to close, from a fresh full ring so that a miss above does not hide the ones here
+    fresh_start(case)
+    case.send_lanes([photon(index % 8, 37 * index % 1024) for index in range(1024)])
+    case.send(beat([END]))
+    case.drain(50)
+    for number in range(400):
+        gap = rng.randrange(61)
+        if gap:
+            case.gap(gap)
+        lane = photon(rng.randrange(8), rng.randrange(1024))
+        if number % 25 == 24:
+            lane |= END
+        case.send(beat([lane]))
+    case.drain(100)
+    case.counts()
+    case.write()
+
+
+def case_axi_cut():
+    """AXI writes and reads that cfg_rst_n cuts in the cycle before their handshake."""
+    case = Case("axi_reset_cut", 1515, 40000, follows="parity")
+    fresh_start(case)
+
+    # Evict 76 photons
+    case.shot(1100)
+    case.drain(300)
+    case.counts()
+
+    # Clear DROPPED, cut at every eighth of the cycle
+    for eighth in range(1, 8):
+        case.cut_write(DROPPED, 0, 0xF, eighth)
+        case.axi_read(DROPPED)
+    case.counts()
+
+    # Count parity errors from one flipped byte, then clear PARITY_ERRORS, cut
+    case.flip_histogram(5, 40, 3)
+    case.send(beat([END]))
+    case.send(beat([END]))
+    case.drain(60)
+    case.counts()
+    for eighth in (2, 5):
+        case.cut_write(PARITY_ERRORS, 0, 0xF, eighth)
+        case.axi_read(PARITY_ERRORS)
+    case.counts()
+
+    # Enable both interrupts, cut, so irq must stay low
+    for eighth in (1, 4, 6):
+        case.cut_write(IRQ_ENABLE, 3, 0x1, eighth)
+        case.axi_read(IRQ_ENABLE)
+    case.counts()
+
+    # Set W = 2, cut, while shot ends are taken around the cut, which must all use 64
+    for eighth in (2, 6):
+        for _ in range(3):
+            case.shot(3)
+        case.drain(60)
+        for _ in range(12):
+            case.send(beat([END]))
+        case.cut_write(WINDOW, 2, 0x1, eighth)
+        case.drain(60)
+        case.axi_read(WINDOW)
+    case.counts()
+
+    # Cut reads the same way, then read other registers
+    for eighth in (1, 3, 7):
+        case.cut_read(DROPPED, eighth)
+        case.axi_read(WINDOW)
+        case.axi_read(DROPPED)
+    case.counts()
+    case.write()
+
+
 CASE_FUNCTIONS = {
     "smoke": case_smoke,
     "random": case_random,
@@ -1042,6 +1158,8 @@ CASE_FUNCTIONS = {
     "cfg_reset": case_cfg_reset,
     "both_resets": case_both_resets,
     "review": case_review,
+    "ring_idle_limit": case_ring_idle,
+    "axi_reset_cut": case_axi_cut,
 }
 
 
