@@ -55,6 +55,7 @@ help:
 	@echo "make ci-flow | check-floorplan | model | test"
 
 -include flow/checks.mk
+-include flow/gate_compare.mk
 -include flow/own_checks.mk
 -include murphi/model.mk
 -include flow/views.mk
@@ -359,8 +360,8 @@ test-function:
 test-early: $(PLACE_DIR)/3_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(THREADS) --early $(PLACE_DIR)/3_gpl.odb --out $(CI_DIR)/signoff-early
 
-TEST_STEPS := test-function ci-flow test-early check-placed check-floorplan check-stage-selftest \
-  check-withdrawn-selftest
+TEST_STEPS := test-function gate-compare gate-compare-selftest ci-flow test-early check-placed check-floorplan \
+  check-stage-selftest check-withdrawn-selftest
 
 test:
 	@passed=0; failed=0; \

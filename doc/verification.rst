@@ -39,6 +39,11 @@ expected read-out arrives and the block stays quiet for a number of
 cycles. The values do not depend on timing then, so the model predicts
 them exactly.
 
+An AXI monitor checks the handshakes at every ``cfg_clk`` edge. The write
+readies must come together and only with both write valids, ``s_axi_arready``
+must stay low while a read is in progress, no second request may be taken
+before the first is answered, and a response must hold until it is taken.
+
 Timing randomness comes only from ``$urandom`` with the seed of ``+seed``.
 The expected results do not depend on it. A watchdog fails the run at the
 cycle limit of its case file, or after 20,000 cycles without progress.
@@ -338,6 +343,30 @@ instead of the marker's grant)                  19, channel 6, bin 4)
 =============================================== ===========================
 
 Each of the three fails the bench, and the design as committed passes it.
+
+``make gate-compare`` checks every gate at once. It builds the design
+twice, as written and with every ``clock_gate`` replaced by a wire from
+``clk``, drives both copies with the same random traffic and compares
+their outputs at every cycle (``ro_data`` and ``ro_last`` only with
+``ro_valid``, and the AXI read data and responses only with their valids).
+Any difference means that a register behind a gate missed an edge at
+which it had to change. The traffic of each seed (``tb/gate_compare_tb.sv``)
+mixes three phases separated by idle gaps of 100 to 900 cycles, so that
+every gate closes and reopens many thousands of times:
+
+* a window filled past 1,024 photons, then beats of one to four photons
+  after 0 to 80 idle cycles, with a few shot ends;
+* dense random beats and shot ends;
+* random ``ro_ready`` with long low stretches, AXI reads and writes of
+  every register, and resets of either domain in both copies at once.
+
+The default is 32 seeds of 200,000 cycles (``GATE_COMPARE_SEEDS``), about
+1.5 minutes at 3 threads. ``make gate-compare-selftest`` takes the arriving
+beat out of the ring gate's enable in one copy of the RTL, and the
+eviction term out of the shot table's in another, and expects the
+compare to fail on each. Memory bit flips are not driven, so the parity
+paths behind the channel gates are not compared, and both copies start
+with every register at 0.
 
 Credit check and queue mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -729,6 +729,8 @@ module wetzlar_hist_tb;
           fail("write response with no write taken");
         if (s_axi_rvalid && !read_outstanding)
           fail("read response with no read taken");
+        if (s_axi_arready && read_outstanding)
+          fail("s_axi_arready high while a read is in progress");
         if (s_axi_bvalid && s_axi_bready)
           write_outstanding = 1'b0;
         if (s_axi_rvalid && s_axi_rready)

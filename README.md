@@ -83,12 +83,13 @@ command. `rumur` (Debian package) is needed for
 
 | Command | What it does |
 |---|---|
-| `make test` | What CI runs: the sign-off function checks, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
+| `make test` | What CI runs: the sign-off function checks, the clock-gate compare and its self-test, the flow through global placement with its stage checks, the early sign-off, and the floorplan check with its self-tests |
 | `make synth` | Synthesis and the cell count by unit |
 | `make place` | Scan flop swap, floorplan, power grid, placement and reports |
 | `make gds` | Scan stitching, the planned scan-enable tree, clock trees, routing with planned enable trees, extraction, the timing ECO in rounds (each routed incrementally in a session of its own), the leakage step, the final names and the GDS |
 | `make views` | The hand-off views of a routed run (LEF, early and late Liberty for each mode and corner, netlists with and without supplies, SPEF, GDS, self-contained SDCs, pin order) and their check; `make views-selftest` breaks each view |
 | `make signoff` | Everything to the GDS, then `signoff run` and the project's own checks |
+| `make gate-compare` | The design as written against the same design with every clock gate open, on the same random traffic, output by output at every cycle (32 seeds); `make gate-compare-selftest` breaks two gate enables and expects a difference |
 | `make own-checks-selftest` | The project's own checks on bad inputs, each of which must fail |
 | `make own-scan-report` | The scan mode at SS, TT and FF on the final database: `scan_en` insertion and spread at the SE pins, and the worst scan-enable, clock-gate and capture paths (one of the own checks) |
 | `make model` | The two Murphi models and their fault variants (not in CI) |
