@@ -9,8 +9,10 @@ row S4 from the same reading of the change that the idle power
 estimate of the placed trial netlist called for, row S5 from the
 idle power of the routed block at SS, rows S6 and S7 from a reading
 of the scan constraints of release 1.0 against the scan use that the
-integration notes give the tester, and rows S8 to S14 from the causes
-found behind release 1.1's ECO and routing (run record of release 1.2).
+integration notes give the tester, rows S8 to S14 from the causes
+found behind release 1.1's ECO and routing (run record of release 1.2),
+and rows S15 and S16 from two defects of the RTL frozen at ``132d9f2``
+(run record of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +278,27 @@ found behind release 1.1's ECO and routing (run record of release 1.2).
      - None in the flow. The run record gives the evidence and what the
        flow pins.
      - ``runs/excerpts/route_repeat.txt``.
+   * - S15
+     - After an idle period, a beat taken straight into the offer
+       register was granted at the first edge where the ring clock did
+       not yet tick. At the 1,024-photon limit, with the writer's head
+       word on the tail word, the replay of the evicted entry was granted
+       at that edge, ``replay_word`` and ``replay_ge`` behind the gate kept
+       the old tail entry, and one decrement was lost for good.
+     - High
+     - The ring gate's enable also counts a beat arriving at the port,
+       so the ring clock ticks at every edge where a grant can occur.
+       Every gated register was read for the same hazard.
+     - Bench case ``ring_idle_limit`` (after ``idle_gap``);
+       ``make gate-compare`` and its self-test.
+   * - S16
+     - The AXI slave committed a write, or sampled a read, at the edge
+       after raising its readies without looking at the valids there. A
+       master reset with ``cfg_rst_n`` drops its valids while the readies
+       are still high, so a cut write to ``DROPPED`` or ``PARITY_ERRORS``
+       cleared the count.
+     - Medium
+     - The handshake needs the valids at that edge.
+     - Bench case ``axi_reset_cut`` (after ``parity``), with the bench's
+       master reset with ``cfg_rst_n``; the AXI monitor's check that
+       ``s_axi_arready`` stays low while a read is in progress.

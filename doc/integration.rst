@@ -6,6 +6,47 @@ block is one flat hard macro with twenty register-file macros inside. The
 ports and registers are described in the interface document, and the
 internal structure in the plan.
 
+Release 1.3
+-----------
+
+Release 1.3 is the layout of the twenty-first run (``build/run21``), at
+commit ``b91c393``, built from the RTL of ``73cd6f3`` with the flow of
+release 1.2. Two RTL defects are mended (run record of release 1.3):
+
+* A beat arriving after an idle period now opens the ring's clock gate a
+  cycle earlier. Before, a single-photon beat at the 1,024-photon limit
+  could lose the decrement of the photon it evicted, and that count then
+  stayed wrong in every later read-out.
+* The AXI slave completes a write or read only at an edge where its
+  valids are high. Before, a write that ``cfg_rst_n`` cut between the
+  slave's ready and the handshake was still acted on, and could clear
+  ``DROPPED`` or ``PARITY_ERRORS``. Reset your AXI master with
+  ``cfg_rst_n``, which is the interface's ARESETn.
+
+``make signoff THREADS=8`` ran in a clean checkout of ``73cd6f3`` with an
+empty build folder. The checkout was moved to ``b91c393`` after the ECO
+stage, before the sign-off step read anything that changed. The run
+ended ``SIGNOFF PASS`` with 28 checks passed, and every own check
+passed. ``signoff run --release`` on the same build, from this
+repository at ``b91c393``, ended ``SIGNOFF PASS`` with 29 checks passed,
+the comparison with the locked limits among them. The hand-off views
+were written from that build with ``make views``, and every view passed
+its check (620 s). ``make views-selftest`` saw every broken view
+fail (128 s).
+
+The ports, registers, constraints and view set are those of 1.2. The
+figures moved as follows:
+
+================================= ============ ============
+Figure                            Release 1.2  Release 1.3
+================================= ============ ============
+Setup at SS, ``func``             +30.0 ps     +30.0 ps
+Hold, worst corner (FF)           +7.1 ps      +7.1 ps
+Standard cells                    68,472       69,487
+Power at SS                       149.7 mW     149.9 mW
+``scan_en`` setup / hold at SS    432 / 12 ps  475 / 35 ps
+================================= ============ ============
+
 Release 1.2
 -----------
 
@@ -76,14 +117,15 @@ What the releases do not cover:
 * The register-file macros have a typical view only. Macro timing at SS
   and FF and the macro power are estimates (see Register-file timing and
   power).
-* Sign-off's DRC ran on a sample of the die's windows: on release 1.2,
+* Sign-off's DRC ran on a sample of the die's windows: on release 1.3, 197
+  of 294 over ten runs (seven further seeds), all clean; on release 1.2,
   160 of 294 over six runs (three further seeds), all clean; on release 1.1,
   225 of 294 over fifteen runs (twelve further
   seeds), all clean; on 1.0, 218 of 294 over twelve runs (ten further
   seeds), all clean.
 * Setup at SS has 10.8 ps of margin at sign-off, hold 7.7 ps (FF). On
-  release 1.1 they are 9.9 ps and 4.4 ps, on release 1.2 30.0 ps and
-  7.1 ps.
+  release 1.1 they are 9.9 ps and 4.4 ps, on releases 1.2 and 1.3 30.0 ps
+  and 7.1 ps.
 
 Clocks
 ------
@@ -96,9 +138,9 @@ paths, so the two clocks must arrive at the block pins with their edges
 aligned. The skew budget between them at the pins is the hold
 uncertainty of the timing constraints (8 ps), because the block balances
 its own two trees against each other. The mean insertion delay from each
-clock pin to its registers is 339 ps at SS, 250 ps at TT and 202 ps at
-FF for ``clk``, and within 5 ps of that for ``cfg_clk`` (sign-off's
-clock arrival figures of the sixteenth run). The Liberty models carry these delays.
+clock pin to its registers is 364 ps at SS, 273 ps at TT and 225 ps at
+FF for ``clk``, and within 13 ps of that for ``cfg_clk`` (sign-off's
+clock arrival figures of the twenty-first run). The Liberty models carry these delays.
 
 In the scan mode (shift and capture), drive ``clk`` as the scan clock
 (100 MHz), hold ``test_mode`` high, and leave ``cfg_clk`` free. The block
@@ -174,11 +216,11 @@ the scan clock's 10 ns period, with ``test_mode`` held high and
   (the worse of a rising and a falling ``scan_en``):
 
   ======= =============== =============== =============== ===============
-  Corner  Setup, 1.2 (ps) Hold, 1.2 (ps)  Setup, 1.1 (ps) Hold, 1.1 (ps)
+  Corner  Setup, 1.3 (ps) Hold, 1.3 (ps)  Setup, 1.2 (ps) Hold, 1.2 (ps)
   ======= =============== =============== =============== ===============
-  SS      432             12              399             39
-  TT      314             1               283             30
-  FF      248             1               217             29
+  SS      475             35              432             12
+  TT      349             23              314             1
+  FF      274             27              248             1
   ======= =============== =============== =============== ===============
 
   The hold is positive because ``clk`` reaches some registers later
@@ -213,19 +255,19 @@ activity that the specification states, so it is an estimate.
 =============================== ========== ==========
 Figure                          SS         TT
 =============================== ========== ==========
-Standard cells, full load       21.38 mW   25.84 mW
-Standard cells, idle            2.80 mW    2.78 mW
-Idle over full load             13.1%      10.8%
+Standard cells, full load       21.60 mW   26.08 mW
+Standard cells, idle            2.81 mW    2.73 mW
+Idle over full load             13.0%      10.5%
 Macros, full load               128.3 mW   \-
-Whole block, full load          149.7 mW   \-
+Whole block, full load          149.9 mW   \-
 =============================== ========== ==========
 
-At SS the standard cells draw 7.77 mW in the clock network, 8.59 mW in
-the registers and 5.05 mW in the logic at full load. Leakage is 3.07 mW
+At SS the standard cells draw 7.81 mW in the clock network, 8.55 mW in
+the registers and 5.25 mW in the logic at full load. Leakage is 3.10 mW
 in all, macros included. The block figures at SS are sign-off's and the
-standard-cell figures the idle power check's, both on the twentieth run
-(release 1.2). On release 1.1 the standard cells drew 21.83 mW at full
-load and 2.82 mW idle (12.9%), and the block 150.1 mW.
+standard-cell figures the idle power check's, both on the twenty-first
+run (release 1.3). On release 1.2 the standard cells drew 21.38 mW at
+full load and 2.80 mW idle (13.1%), and the block 149.7 mW.
 
 The static IR drop inside the block at SS, with the supplies fed at
 every ``VDD`` and ``VSS`` pin shape on M9, is 2.11% (13.3 mV). The

@@ -401,9 +401,9 @@ Sizes
 At ``QUEUE_DEPTH`` 10 the block is planned at about 64,000 standard cells
 after synthesis and about 78,000 after routing, besides its twenty macros.
 These figures replace the specification's estimate of about 50,000 cells.
-The RTL as it stands (commit ``73cd6f3``) synthesizes to 64,006 cells, of
-which 57,287 are neither buffers nor ties, and the routed block of the
-fourth routed run held 77,720. Both stay below the specification's ceiling of
+The RTL as it stands (commit ``73cd6f3``) synthesizes to 63,986 standard
+cells, of which 57,267 are neither buffers nor ties, and the routed block
+of release 1.3 holds 69,487. Both stay below the specification's ceiling of
 100,000 cells. The depth of 10 is the smallest at which the workload
 meets three events per cycle.
 

@@ -57,6 +57,10 @@ Twentieth run, routed           9eec2ab   routing     +5.0     0          -5.6  
 Twentieth run, sign-off         9eec2ab   sign-off    +30.0    0          +7.1   0         0     \-
 (release 1.2, clean run)        and
                                 92c7714
+Twenty-first run, routed        73cd6f3   routing     +8.5     0          -6.5   0         0     \-
+Twenty-first run, sign-off      73cd6f3   sign-off    +30.0    0          +7.1   0         0     \-
+(release 1.3, clean run)        and
+                                b91c393
 =============================== ========= =========== ======== ========== ====== ========= ===== ==========
 
 The area is the placed cell and macro area that OpenROAD reports. The
@@ -86,6 +90,10 @@ records:
   scan-enable net names, the read-out enable), the ECO in rounds, and
   the twentieth run, which is release 1.2. The nineteenth run was
   stopped in its clock-tree stage when the ECO changed.
+* ``release_1_3.rst``: the two RTL defects mended in ``73cd6f3`` (a
+  decrement lost after an idle ring at the 1,024-photon limit, and an
+  AXI write acted on without its valids), their bench cases, the
+  clock-gate compare, and the twenty-first run, which is release 1.3.
 
 The DRC column counts the router's own violations, and on the sign-off
 row the deck's. Routed rows take the flow's per-corner reports (one
