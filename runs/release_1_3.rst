@@ -182,6 +182,9 @@ Verdicts:
   views-selftest``: every one of the 22 broken views failed (128 s),
   the truncated late model with "file ends inside a group" as expected
   (``runs/excerpts/views_run21.txt``).
+* ``.ci/run`` on a fresh clone of ``ae537f1`` with an empty HOME: 9 of
+  9 steps of ``make test`` passed in 783 s, the gate compare and its
+  self-test among them.
 * DRC: the three full sign-off runs checked the same 59 of the die's 294
   windows, and seven further seeds (1 to 7) brought the count to 197,
   all clean (``runs/excerpts/drc_seeds_run21.txt``).
